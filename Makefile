@@ -45,7 +45,7 @@ $(B)/synth/inputs.sum: $(RTL) rtl/files.f tools/synth.tcl $(SDC_FLOW) FORCE
 $(PNR)/1_floorplan.sum: $(B)/synth/xrf_chip.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FLOW) FORCE
 	$(content_stamp)
 
-$(PNR)/2_pdn.sum: $(PNR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+$(PNR)/2_pdn.sum: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PNR)/3_place.sum: $(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
