@@ -18,14 +18,29 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_propagated_clock [all_clocks]
 
-# ===========================================================================
-# Repair on global-route parasitics
-# ===========================================================================
-
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# ===========================================================================
+# Load repair on extracted parasitics
+# ===========================================================================
+
+# The global-route estimate leaves out coupling, which made up 37% of the
+# extracted load of one long net at sign-off. Sign-off also scales wire
+# capacitance by 1.12 at the slow corner, so this repair keeps 15% margin.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [stage_file 5_eco_route spef]
+read_spef -corner slow [stage_file 5_eco_route spef]
+read_spef -corner fast [stage_file 5_eco_route spef]
+repair_design -cap_margin 15 -slew_margin 15
+
+# ===========================================================================
+# Hold repair on global-route parasitics
+# ===========================================================================
+
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_design -cap_margin 10 -slew_margin 10
@@ -44,7 +59,15 @@ detailed_route \
     -droute_end_iter      64
 check_antennas
 
-estimate_parasitics -global_routing
+# ===========================================================================
+# Loads and slack after the ECO
+# ===========================================================================
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [stage_file 5_eco spef]
+read_spef -corner slow [stage_file 5_eco spef]
+read_spef -corner fast [stage_file 5_eco spef]
+report_check_types -max_capacitance -max_slew -max_fanout -violators
 report_worst_slack -min
 report_worst_slack -max
 

@@ -60,6 +60,7 @@ set gds_files [list \
     $PLATFORM_DIR/gds/bondpad_70x70.gds]
 
 set rc_script     $PLATFORM_DIR/setRC.tcl
+set rcx_rules     $PLATFORM_DIR/rcx_patterns.rules
 set klayout_tech  $PLATFORM_DIR/sg13g2.lyt
 set klayout_map   $PLATFORM_DIR/sg13g2.map
 set klayout_dir   $KIT_DIR/libs.tech/klayout
