@@ -15,6 +15,7 @@ SDC_ALL      := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/settings.tcl flow/pad_order.tcl
 PNR          := $(B)/pnr
 SIGNOFF_CFG  := signoff/xrf_chip.toml
+SIGNOFF_FLAGS ?=
 
 export PNR_DIR   := $(PNR)
 export NETLIST   := $(B)/synth/xrf_chip.v
@@ -206,7 +207,7 @@ OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check fina
 signoff: handoff
 	mkdir -p $(B)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(B)/signoff/xrf_chip || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
