@@ -144,7 +144,7 @@ Bench runs are named by their ``test=`` argument.
        it, instead of being dropped. The wait enters the buffer depth and
        the limit on the encoder interval (design specification, section
        6.2).
-     - test=workload
+     - test=workload, test=retire
    * - 12
      - The interpolator and the rotation controller disagree on pixel
        centres when each derives them from a rounded inverse pitch of its

@@ -1958,7 +1958,7 @@ module xrf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Retiring: horizons, stop and restart, flush, late shares, banks after BIST
+  // Retiring: BIST, horizons, restart, flush, late shares, pending banks
   // ---------------------------------------------------------------------------
 
   // Section 10: a BIST run leaves every bank at zero, and the zero pass after
@@ -2144,6 +2144,84 @@ module xrf_tb;
     end
   endtask
 
+  task automatic queue_stamped(int lane, int energy, longint stamp);
+    word_plan_t plan;
+    plan             = fixed_word(energy, 0, 0);
+    plan.fixed_stamp = 1'b1;
+    plan.stamp       = stamp;
+    lane_queue[lane].push_back(plan);
+  endtask
+
+  // Sections 6.3 and 7.3: three events per lane in pixel c while pixel c+1
+  // is pending, all in one bin. The first is held, the second waits behind
+  // it, the third stops in mid-interpolation, and once the bank is free the
+  // first two update the bin in consecutive cycles. Stamps two to four
+  // cycles after a sample keep the three in the window until the sample 64
+  // cycles later releases them together. The split form releases lane 2's
+  // first event one sample earlier, which moves the stop by an odd number
+  // of cycles against the end of the wait.
+  task automatic pending_burst(int centre, longint sample, bit split);
+    int energy [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      energy[lane] = 800 + 40 * lane + 8 * centre;
+    end
+
+    if (split) begin
+      while (ts_now < sample - 93) begin
+        sys_wait(1);
+      end
+      queue_stamped(2, energy[2], sample - 94);
+    end
+
+    while (ts_now < sample - 59) begin
+      sys_wait(1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!(split && lane == 2)) begin
+        queue_stamped(lane, energy[lane], sample - 62);
+      end
+      queue_stamped(lane, energy[lane], sample - 61);
+      queue_stamped(lane, energy[lane], sample - 60);
+    end
+    wait_lanes_idle();
+  endtask
+
+  task automatic pending_injector();
+    for (int centre = 2; centre <= 5; centre++) begin
+      longint crossing;
+      while (enc_latch_x < centre * 256) begin
+        sys_wait(1);
+      end
+      crossing = enc_latch_count;
+      note($sformatf("crossing of centre %0d stamped %0d", centre, crossing));
+      pending_burst(centre, crossing + 8 * enc_interval, centre >= 4);
+    end
+  endtask
+
+  // Pixels 0 and 1 pass at 500 sys cycles, so pixel 3 finds bank 0 still
+  // sweeping pixel 0, and at the 4,100-cycle dwell after them every later
+  // assignment up to pixel 6 stays pending for about 3,400 sys cycles.
+  task automatic retire_pending();
+    int        base;
+    snapshot_t counts;
+
+    base = records.size();
+    stage_place(-384);
+    standard_setup(7, 60, 6, 32);
+    sys_wait(200);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    fork
+      begin
+        stage_move_to(2 * 256 + 8, 256, 500);
+        stage_move_to(7 * 256 + 32, 256, 4100);
+      end
+      pending_injector();
+    join
+    wait_records(base + 7, 400);
+    snapshot_all(counts);
+    check_corrected(counts);
+  endtask
+
   task automatic test_retire();
     bring_up();
     retire_after_bist();
@@ -2159,6 +2237,9 @@ module xrf_tb;
     chip_reset(4, 1'b1);
     wait_zero_pass();
     retire_late_share();
+    chip_reset(4, 1'b1);
+    wait_zero_pass();
+    retire_pending();
   endtask
 
   initial begin
