@@ -21,7 +21,23 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+define_process_corner -ext_model_index 0 slow
+
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef [stage_file $name spef]
+    read_spef -corner slow [stage_file $name spef]
+    read_spef -corner fast [stage_file $name spef]
+}
+
+proc route_changes {} {
+    detailed_route \
+        -output_drc           [stage_file 5_eco_drc rpt] \
+        -bottom_routing_layer [lindex [split $::SIGNAL_LAYERS -] 0] \
+        -top_routing_layer    [lindex [split $::SIGNAL_LAYERS -] 1] \
+        -droute_end_iter      64
+    check_antennas
+}
 
 # ===========================================================================
 # Load repair on extracted parasitics
@@ -30,11 +46,8 @@ global_route -start_incremental
 # The global-route estimate leaves out coupling, which made up 37% of the
 # extracted load of one long net at sign-off. Sign-off also scales wire
 # capacitance by 1.12 at the slow corner, so this repair keeps 15% margin.
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [stage_file 5_eco_route spef]
-read_spef -corner slow [stage_file 5_eco_route spef]
-read_spef -corner fast [stage_file 5_eco_route spef]
+global_route -start_incremental
+read_extracted 5_eco_route
 repair_design -cap_margin 15 -slew_margin 15
 
 # ===========================================================================
@@ -47,26 +60,29 @@ repair_design -cap_margin 10 -slew_margin 10
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental
+route_changes
 
 # ===========================================================================
-# Detailed route of the changed nets
+# Second round on the rerouted chip
 # ===========================================================================
 
-detailed_route \
-    -output_drc           [stage_file 5_eco_drc rpt] \
-    -bottom_routing_layer [lindex [split $SIGNAL_LAYERS -] 0] \
-    -top_routing_layer    [lindex [split $SIGNAL_LAYERS -] 1] \
-    -droute_end_iter      64
-check_antennas
+# Hold repair resizes drivers without looking at their extracted load, and
+# it put a delay cell on a 1.1 mm net. This round repairs the loads of the
+# rerouted chip on its extraction, then hold on the same parasitics.
+global_route -start_incremental
+read_extracted 5_eco_first
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_design -cap_margin 15 -slew_margin 15
+detailed_placement
+global_route -end_incremental
+route_changes
 
 # ===========================================================================
 # Loads and slack after the ECO
 # ===========================================================================
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [stage_file 5_eco spef]
-read_spef -corner slow [stage_file 5_eco spef]
-read_spef -corner fast [stage_file 5_eco spef]
+read_extracted 5_eco
 report_check_types -max_capacitance -max_slew -max_fanout -violators
 report_worst_slack -min
 report_worst_slack -max
