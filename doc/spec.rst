@@ -637,7 +637,12 @@ channel to the east column.
 
 Standard-cell rails are on Metal1. TopMetal1 (vertical) and TopMetal2
 (horizontal) form a core ring and a strap mesh, fed by the five VDD and
-five VSS pads. Over each macro, TopMetal1 straps lie on the macro's Metal4
+five VSS pads. On the west and east sides the ring is joined to the pads'
+supply buses on TopMetal2. On the north and south sides the pads' VSS bus
+lies nearer the core than their VDD bus, so each VSS pad there is joined
+by TopMetal1 straps into its bus, and each VDD pad by TopMetal1 straps
+under the outer ring that turn to TopMetal2 onto the pad's own VDD pin.
+Over each macro, TopMetal1 straps lie on the macro's Metal4
 supply stripes and are joined to them by via stacks at a pitch that leaves
 the Metal5 tracks between them free. A TopMetal2 line wider than 5 um keeps
 5 um from a neighbour that runs beside it for more than 50 um (rule
