@@ -16,4 +16,5 @@ r03    route        +1.64       0          +0.08      0          0           -- 
 r05    sign-off     +1.424      --         -0.889     0          density     68,382  1.477
 r06    ECO          +1.84       0          +0.09      0          0           --      --
 r08    sign-off     met         --         met        0          0           68,382  1.477
+r09    sign-off     +1.302      --         +0.093     0          0           68,382  1.484
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
