@@ -17,4 +17,5 @@ r05    sign-off     +1.424      --         -0.889     0          density     68,
 r06    ECO          +1.84       0          +0.09      0          0           --      --
 r08    sign-off     met         --         met        0          0           68,382  1.477
 r09    sign-off     +1.302      --         +0.093     0          0           68,382  1.484
+r10    sign-off     +1.302      --         +0.107     0          0           68,382  1.485
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
