@@ -7,7 +7,10 @@ SIGNOFF_FLAGS=--record`` from an empty build folder: synthesis, every
 layout stage with the two-round ECO, fill and seal ring, the hand-off
 views, the ``signoff`` command on ``xrf_chip`` in the func, bist, shift
 and capture modes at the slow, typical and fast corners, and then every
-own check. It took 96 minutes and ended with exit status 0.
+own check. It took 96 minutes and ended with exit status 0. The hand-off
+folder it built holds the GDS, LEF, Liberty at the three corners, the
+netlist, SPEF, SDC for the four modes, the pad order, the scan chain
+definition and the TAP instruction table.
 
 The verdict line::
 
