@@ -20,9 +20,9 @@ set repo_dir [file dirname $flow_dir]
 
 setting KIT_DIR            $::env(PDK_ROOT)/ihp-sg13g2
 setting PLATFORM_DIR       $::env(FLOW_HOME)/platforms/ihp-sg13g2
-setting NETLIST            /var/cache/xrf/build/synth/xrf_chip.v
+setting NETLIST            $repo_dir/build/synth/xrf_chip.v
 setting SDC_FILES          [list $repo_dir/constraints/xrf_chip.sdc $repo_dir/constraints/xrf_func.sdc]
-setting PNR_DIR            /var/cache/xrf/build/pnr
+setting PNR_DIR            $repo_dir/build/pnr
 setting DESIGN             xrf_chip
 setting THREADS            4
 

@@ -2,7 +2,7 @@
 # Makefile  Model checks of the accumulation protocol
 # ---------------------------------------------------------------------------
 
-BUILD   ?= /var/cache/xrf/h5a
+BUILD   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../build/model)
 THREADS ?= 4
 RUMUR   ?= rumur
 CC      ?= cc

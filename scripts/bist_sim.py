@@ -7,7 +7,7 @@ import argparse
 import re
 from pathlib import Path
 
-from netsim_common import CASES, SRAM_CORE, TESTS, fail, pick_netlist, simulate, write_file_list
+from netsim_common import CASES, SRAM_CORE, TESTS, WORK, fail, pick_netlist, simulate, write_file_list
 
 READ_LINE = re.compile(r"(dr_([ab])_r\s*<=\s*mem_arr\[([AB])_ADDR_MUX\])\s*;")
 DECL_LINE = "reg [P_DATA_WIDTH-1:0] dr_b_r;"
@@ -31,7 +31,7 @@ def faulty_sram_model(work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
-    parser.add_argument("--work", default="/var/cache/xrf/h10/bist")
+    parser.add_argument("--work", default=str(WORK / "bist"))
     parser.add_argument("--fault-lane", type=int)
     parser.add_argument("--fault-bank", type=int, default=1)
     parser.add_argument("--fault-address", type=int, default=613)

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# layout_checks.mk  Hold share, TopMetal2 spacing and IR drop checks
+# layout_checks.mk  Hold share, TopMetal2 spacing, IR drop and signal layers
 # ---------------------------------------------------------------------------
 
 LAYOUT_CHECK_WORK ?= $(B)/layout_checks
@@ -13,12 +13,14 @@ HOLD_SHARE_DEF    := $(PNR)/6_final.def
 HOLD_SHARE_LOGS   := $(PNR)/4_cts.out $(PNR)/5_route.out $(PNR)/5_eco.out
 TM2_GDS           := $(PNR)/6_final.gds
 IR_DEF            := $(PNR)/5_route.def
+SIGNAL_LAYER_DEF  := $(PNR)/6_final.def
+LAYOUT_TECH_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: layout-checks layout-checks-faults hold-share hold-share-fault tm2-spacing tm2-spacing-fault \
-        ir-check ir-check-fault
+        ir-check ir-check-fault signal-layers signal-layers-fault
 
-layout-checks:        hold-share tm2-spacing ir-check
-layout-checks-faults: hold-share-fault tm2-spacing-fault ir-check-fault
+layout-checks:        hold-share tm2-spacing ir-check signal-layers
+layout-checks-faults: hold-share-fault tm2-spacing-fault ir-check-fault signal-layers-fault
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -33,6 +35,9 @@ ir_check_cmd = python3 scripts/check_ir_drop.py --def $(IR_DEF) --lef $(LAYOUT_C
                --sdc-func constraints/xrf_chip.sdc constraints/xrf_func.sdc \
                --sdc-shift constraints/xrf_scan.sdc
 
+signal_layers_cmd = python3 scripts/check_signal_layers.py --def $(SIGNAL_LAYER_DEF) --tech-lef $(LAYOUT_TECH_LEF) \
+                    --lef $(LAYOUT_CHECK_LEF)
+
 hold-share:
 	$(hold_share_cmd)
 
@@ -42,6 +47,9 @@ tm2-spacing:
 
 ir-check:
 	$(ir_check_cmd) --work $(LAYOUT_CHECK_WORK)/ir
+
+signal-layers:
+	$(signal_layers_cmd)
 
 # ---------------------------------------------------------------------------
 # Fault cases
@@ -65,3 +73,10 @@ ir-check-fault:
 	! $(ir_check_cmd) --limit-pct 0.5 --work $(LAYOUT_CHECK_WORK)/ir_fault \
 	  > $(LAYOUT_CHECK_WORK)/ir_check_fault.log 2>&1
 	grep -E 'FAIL: IR drop, VDD drop [0-9.]+ % is over the limit of 0.5 %' $(LAYOUT_CHECK_WORK)/ir_check_fault.log
+
+signal-layers-fault:
+	@mkdir -p $(LAYOUT_CHECK_WORK)
+	! $(signal_layers_cmd) --add-nets tests/cases/signal_net_topmetal1.def \
+	  > $(LAYOUT_CHECK_WORK)/signal_layers_fault.log 2>&1
+	grep 'FAIL: signal layers, 1 signal net(s) .* fault_topmetal1 (TopMetal1 1 wire, TopVia1 2 vias)' \
+	  $(LAYOUT_CHECK_WORK)/signal_layers_fault.log

@@ -12,8 +12,14 @@ ROOT      = Path(__file__).resolve().parent.parent
 WRAPPER   = ROOT / "tools" / "netlist_sim.sh"
 TESTS     = ROOT / "tests"
 CASES     = TESTS / "cases"
+BUILD     = ROOT / "build"
+WORK      = BUILD / "netsim"
 
-KIT_REF   = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+if not os.environ.get("PDK_ROOT"):
+    print("FAIL: PDK_ROOT is not set")
+    sys.exit(1)
+
+KIT_REF   = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 CELLS     = [KIT_REF / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
              KIT_REF / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
              KIT_REF / "sg13g2_io" / "verilog" / "sg13g2_io.v"]
@@ -33,7 +39,7 @@ def pick_netlist(given):
         if not path.is_file():
             fail(f"netlist {path} not found")
         return path
-    pnr = Path(os.environ.get("PNR_DIR", "/var/cache/xrf/build/pnr"))
+    pnr = Path(os.environ.get("PNR_DIR") or BUILD / "pnr")
     for name in ("6_final.v", "5_route.v"):
         if (pnr / name).is_file():
             return pnr / name

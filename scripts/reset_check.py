@@ -7,7 +7,7 @@ import argparse
 import re
 from pathlib import Path
 
-from netsim_common import (CELLS, ROOT, SRAM_CORE, SRAM_TOP, TESTS, fail, pick_netlist, simulate,
+from netsim_common import (CELLS, ROOT, SRAM_CORE, SRAM_TOP, TESTS, WORK, fail, pick_netlist, simulate,
                            write_file_list)
 
 TESTBENCH = TESTS / "reset_check_tb.sv"
@@ -56,7 +56,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
     parser.add_argument("--rtl", action="store_true", help="check the RTL instead of the netlist")
-    parser.add_argument("--work", default="/var/cache/xrf/h10/reset")
+    parser.add_argument("--work", default=str(WORK / "reset"))
     parser.add_argument("--fault-no-reset", metavar="REGEX")
     args = parser.parse_args()
 

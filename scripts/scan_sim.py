@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from netsim_common import TESTS, fail, pick_netlist, read_chains, simulate, write_file_list
+from netsim_common import TESTS, WORK, fail, pick_netlist, read_chains, simulate, write_file_list
 
 
 # The fault case takes one flip-flop out of a chain by feeding the next
@@ -48,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--work", default="/var/cache/xrf/h10/scan")
+    parser.add_argument("--work", default=str(WORK / "scan"))
     parser.add_argument("--fault-bypass", type=int, metavar="CHAIN")
     args = parser.parse_args()
 
