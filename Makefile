@@ -191,18 +191,11 @@ clean:
 # The sign-off command judges the chip; the project's own checks cover what
 # it does not measure. Every part runs, and the target fails if any did.
 
-clock-report: $(PNR)/6_final.odb
-	for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner $(call layout_cmd,flow/clock_report.tcl,$(PNR)/clock_$$corner.log) \
-	    > $(PNR)/clock_$$corner.out 2>&1 || { tail -10 $(PNR)/clock_$$corner.out; exit 1; }; \
-	  grep '^CLOCK' $(PNR)/clock_$$corner.out; \
-	done
-
 final-floorplan: $(PNR)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(PNR)/6_final.def --lef $(CHECK_LEF) --pad-order flow/pad_order.tcl \
 	  --settings flow/settings.tcl --chains $(PNR)/scan_chains.txt
 
-OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check final-floorplan clock-report
+OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check signal-layers final-floorplan clock-report
 
 signoff: handoff
 	mkdir -p $(B)/signoff
@@ -220,3 +213,4 @@ signoff: handoff
 -include scripts/netsim.mk
 -include scripts/layout_checks.mk
 -include scripts/equiv_fault.mk
+-include scripts/clock_report.mk

@@ -1,82 +1,326 @@
 # ---------------------------------------------------------------------------
-# clock_report.tcl  Insertion delay and skew of every clock tree
+# clock_report.tcl  Clock tree figures against their targets
 # ---------------------------------------------------------------------------
-# Reads the final database with extracted parasitics at one corner
-# (CLOCK_CORNER: slow or fast) and reports, for each clock root, the
-# earliest and latest arrival at register clock pins and their spread, and
-# each lane's SRAM clock lead on the median of its slice registers.
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $THREADS
 
 setting CLOCK_CORNER  slow
+setting CLOCK_MODE    func
 
-if {$CLOCK_CORNER eq "fast"} {
-    set libs $fast_lib_files
-} else {
-    set libs $lib_files
+set failures {}
+
+proc fail {reason} {
+    lappend ::failures "$::CLOCK_CORNER $::CLOCK_MODE: $reason"
 }
-foreach lib $libs {
-    read_liberty $lib
+
+proc clock_line {kind fields} {
+    puts [format "CLOCK %-14s corner=%s mode=%s %s" $kind $::CLOCK_CORNER $::CLOCK_MODE $fields]
 }
-read_db [stage_file 6_final odb]
-foreach sdc_file $SDC_FILES {
-    read_sdc $sdc_file
+
+proc ns {value} {
+    return [format %.3f $value]
 }
-set_propagated_clock [all_clocks]
-set_extraction_rules_file $PLATFORM_DIR/rcx_patterns.rules
-extract_parasitics -for_timing
 
 proc median {values} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# Late arrival of the rising edge at a pin, or an empty string where the pin
+# has none (unclocked, or INF)
+proc pin_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value] || abs($value) > 1.0e6} {
+        return ""
+    }
+    return $value
+}
+
 # ===========================================================================
-# Register clock pins by clock
+# Corner and mode
 # ===========================================================================
 
-set arrivals [dict create]
-set lane_registers [dict create]
-set lane_srams [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
+switch $CLOCK_CORNER {
+    slow    { set libs $lib_files }
+    fast    { set libs $fast_lib_files }
+    default { error "CLOCK_CORNER is $CLOCK_CORNER, not slow or fast" }
+}
+
+# Each mode is read in a session of its own, because the shift mode puts
+# clk_scan on the clk_core port
+switch $CLOCK_MODE {
+    func {
+        set sdc_files  $SDC_FILES
+        set trees      {clk_core clk_sys jtag_tck}
+        set sram_clock clk_core
+    }
+    shift {
+        set sdc_files  [list $repo_dir/constraints/xrf_scan.sdc]
+        set trees      {clk_scan}
+        set sram_clock clk_scan
+    }
+    default { error "CLOCK_MODE is $CLOCK_MODE, not func or shift" }
+}
+
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db [stage_file 6_final odb]
+foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing
+
+set sdc_names {}
+foreach sdc_file $sdc_files {
+    lappend sdc_names [file tail $sdc_file]
+}
+clock_line run "database=[file tail [stage_file 6_final odb]] sdc=[join $sdc_names ,] parasitics=extracted arrival=late unit=ns"
+
+foreach tree $trees {
+    if {[llength [get_clocks -quiet $tree]] == 0} {
+        fail "clock $tree is not defined"
+    }
+}
+
+# ===========================================================================
+# Register clock pins
+# ===========================================================================
+
+# Falling-edge registers are counted half a period earlier, so that their
+# spread is that of the tree and not of the edge. Latches (the scan lock-up
+# latches) and clock gate inputs are left out of the register sinks.
+set falling [dict create]
+foreach tree $trees {
+    set clock [get_clocks -quiet $tree]
+    if {[llength $clock] == 0} {
+        continue
+    }
+    foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
+        dict set falling $tree [get_full_name $pin] 1
+    }
+}
+
+set arrivals       [dict create]
+set falling_count  [dict create]
+set missing        [dict create]
+set slice_arrivals [dict create]
+set register_count 0
+set unclocked      0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq $sram_cell} {
+        continue
+    }
+    incr register_count
+    set name   [get_full_name $pin]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-        continue
+        incr unclocked
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
-        continue
-    }
-    # Falling-edge registers are counted half a period earlier, so that
-    # their spread is that of the tree and not of the edge.
     foreach clock $clocks {
-        set period [get_property $clock period]
-        if {$arrival > $period / 2.0 && [string match *tap* [get_full_name $pin]]} {
-            set arrival [expr {$arrival - $period / 2.0}]
+        set tree [get_name $clock]
+        if {[lsearch -exact $trees $tree] < 0} {
+            continue
         }
-        dict lappend arrivals [get_name $clock] $arrival
-    }
-    set name [get_full_name $pin]
-    if {[regexp {u_lane(\d+)\W.*u_slice\W} $name -> lane]} {
-        dict lappend lane_registers $lane $arrival
-    }
-}
-foreach pin [get_pins -hierarchical */A_CLK] {
-    if {[regexp {u_lane(\d+)\W} [get_full_name $pin] -> lane]} {
-        dict lappend lane_srams $lane [get_property $pin arrival_max_rise]
+        set arrival [pin_arrival $pin]
+        if {$arrival eq ""} {
+            dict incr missing $tree
+            continue
+        }
+        if {[dict exists $falling $tree $name]} {
+            set arrival [expr {$arrival - [get_property $clock period] / 2.0}]
+            dict incr falling_count $tree
+        }
+        dict lappend arrivals $tree $arrival
+        if {$tree eq $sram_clock && [regexp {u_lane(\d+)\W.*u_slice\W} $name -> lane]} {
+            dict lappend slice_arrivals $lane $arrival
+        }
     }
 }
 
-puts [format "CLOCK corner %s" $CLOCK_CORNER]
-foreach clock [lsort [dict keys $arrivals]] {
-    set values [dict get $arrivals $clock]
-    set early [tcl::mathfunc::min {*}$values]
-    set late  [tcl::mathfunc::max {*}$values]
-    puts [format "CLOCK %-10s sinks %6d  insertion %6.3f to %6.3f ns  skew %6.3f ns" \
-        $clock [llength $values] $early $late [expr {$late - $early}]]
+clock_line registers "pins=$register_count unclocked=$unclocked"
+
+# ===========================================================================
+# SRAM clock pins
+# ===========================================================================
+
+set srams         [get_cells -hierarchical -filter "ref_name == $sram_cell"]
+set sram_pin_list {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set sram_expected [expr {$lane_count * $banks_per_lane * [llength $sram_pin_list]}]
+set sram_arrivals [dict create]
+set sram_missing  0
+foreach pin [get_pins -of_objects $srams] {
+    if {[lsearch -exact $sram_pin_list [get_property $pin name]] < 0} {
+        continue
+    }
+    set clock_names {}
+    foreach clock [get_property $pin clocks] {
+        lappend clock_names [get_name $clock]
+    }
+    set arrival [pin_arrival $pin]
+    if {[lsearch -exact $clock_names $sram_clock] < 0 || $arrival eq ""
+        || ![regexp {u_lane(\d+)\W} [get_full_name $pin] -> lane]} {
+        incr sram_missing
+        continue
+    }
+    dict lappend sram_arrivals $lane $arrival
 }
-foreach lane [lsort -integer [dict keys $lane_srams]] {
-    set lead [expr {[median [dict get $lane_registers $lane]] - [tcl::mathfunc::max {*}[dict get $lane_srams $lane]]}]
-    puts [format "CLOCK lane %d SRAM lead %6.3f ns on the median slice register" $lane $lead]
+
+# ===========================================================================
+# Insertion delay and global skew
+# ===========================================================================
+
+set global_skew [dict create]
+foreach tree $trees {
+    if {[dict exists $missing $tree]} {
+        fail "[dict get $missing $tree] $tree register clock pins have no arrival"
+    }
+    if {![dict exists $arrivals $tree]} {
+        fail "$tree has no register clock pins with an arrival"
+        continue
+    }
+    set values [dict get $arrivals $tree]
+    set early  [tcl::mathfunc::min {*}$values]
+    set late   [tcl::mathfunc::max {*}$values]
+    set falls  [expr {[dict exists $falling_count $tree] ? [dict get $falling_count $tree] : 0}]
+    dict set global_skew $tree [expr {$late - $early}]
+    clock_line insertion "clock=$tree sinks=[llength $values] falling=$falls earliest=[ns $early] latest=[ns $late]"
+    clock_line global_skew "clock=$tree skew=[ns [expr {$late - $early}]]"
 }
+
+set sram_values [concat {*}[dict values $sram_arrivals]]
+if {$sram_missing > 0 || [llength $sram_values] != $sram_expected} {
+    fail "[llength $sram_values] of $sram_expected SRAM clock pins have a $sram_clock arrival"
+}
+if {[llength $sram_values] > 0} {
+    set early [tcl::mathfunc::min {*}$sram_values]
+    set late  [tcl::mathfunc::max {*}$sram_values]
+    clock_line sram_insertion "clock=$sram_clock pins=[llength $sram_values] earliest=[ns $early] latest=[ns $late]"
+}
+
+# ===========================================================================
+# Launch-to-capture skew on timed paths
+# ===========================================================================
+
+# report_clock_skew gives the worst pair per clock and check, with clock
+# uncertainty and CRPR included. It leaves out a term that is zero, so the
+# terms are summed again to catch a line that was not read.
+set number {(-?[0-9]+\.[0-9]+)}
+foreach tree $trees {
+    foreach check {setup hold} {
+        sta::redirect_string_begin
+        set status [catch {report_clock_skew -$check -clock $tree -digits 3} message]
+        set text [sta::redirect_string_end]
+        if {$status} {
+            fail "report_clock_skew -$check on $tree stopped: $message"
+            continue
+        }
+        if {![regexp "Clock $tree\\s" $text]
+            || ![regexp "$number source latency (\\S+)" $text -> source launch]
+            || ![regexp "$number target latency (\\S+)" $text -> target capture]
+            || ![regexp "$number $check skew" $text -> skew]} {
+            fail "no $check skew figure for $tree in report_clock_skew"
+            continue
+        }
+        if {![regexp "$number clock uncertainty" $text -> uncertainty]} {
+            set uncertainty 0.000
+        }
+        if {![regexp "$number CRPR" $text -> crpr]} {
+            set crpr 0.000
+        }
+        if {abs($source + $target + $uncertainty + $crpr - $skew) > 0.003} {
+            fail "$check skew of $tree in report_clock_skew is not the sum of its terms"
+            continue
+        }
+        clock_line path_skew "clock=$tree check=$check skew=$skew source=$source target=$target\
+            uncertainty=$uncertainty crpr=$crpr launch=$launch capture=$capture"
+    }
+}
+
+# ===========================================================================
+# SRAM clock lead by lane
+# ===========================================================================
+
+# The lead is the median slice register arrival minus the latest SRAM clock
+# pin of the lane, the figure that the clock tree stage aims at
+set leads [dict create]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![dict exists $slice_arrivals $lane] || ![dict exists $sram_arrivals $lane]} {
+        fail "lane $lane has no slice registers or no SRAM clock pins on $sram_clock"
+        continue
+    }
+    set registers [dict get $slice_arrivals $lane]
+    set pins      [dict get $sram_arrivals $lane]
+    set middle    [median $registers]
+    set early     [tcl::mathfunc::min {*}$pins]
+    set late      [tcl::mathfunc::max {*}$pins]
+    dict set leads $lane [expr {$middle - $late}]
+    clock_line sram_lead "clock=$sram_clock lane=$lane lead=[ns [expr {$middle - $late}]]\
+        median_register=[ns $middle] registers=[llength $registers] sram_pins=[llength $pins]\
+        sram_earliest=[ns $early] sram_latest=[ns $late] sram_spread=[ns [expr {$late - $early}]]"
+}
+
+# ===========================================================================
+# Targets
+# ===========================================================================
+
+# The targets hold at the slow corner in operation. The environment
+# overrides the values of settings.tcl, for trial runs and the fault case.
+if {$CLOCK_CORNER eq "slow" && $CLOCK_MODE eq "func"} {
+    set targets {}
+    foreach {name variable} {
+        clock_skew_target  CLOCK_SKEW_TARGET
+        sram_lead_min      SRAM_LEAD_MIN
+        sram_lead_max      SRAM_LEAD_MAX
+    } {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            set $name $::env($variable)
+        }
+        if {![info exists $name]} {
+            fail "$name is not set"
+        } elseif {![string is double -strict [set $name]]} {
+            fail "$name is [set $name], not a number"
+        } else {
+            lappend targets $name
+        }
+    }
+
+    if {[lsearch -exact $targets clock_skew_target] >= 0} {
+        foreach tree {clk_core clk_sys} {
+            if {![dict exists $global_skew $tree]} {
+                continue
+            }
+            set skew   [dict get $global_skew $tree]
+            set result [expr {$skew <= $clock_skew_target ? "pass" : "fail"}]
+            clock_line target "clock=$tree figure=global_skew value=[ns $skew] max=[ns $clock_skew_target] result=$result"
+            if {$result eq "fail"} {
+                fail "$tree global skew [ns $skew] ns is over the target of [ns $clock_skew_target] ns"
+            }
+        }
+    }
+
+    if {[lsearch -exact $targets sram_lead_min] >= 0 && [lsearch -exact $targets sram_lead_max] >= 0} {
+        foreach lane [lsort -integer [dict keys $leads]] {
+            set lead   [dict get $leads $lane]
+            set result [expr {$lead >= $sram_lead_min && $lead <= $sram_lead_max ? "pass" : "fail"}]
+            clock_line target "clock=$sram_clock lane=$lane figure=sram_lead value=[ns $lead]\
+                min=[ns $sram_lead_min] max=[ns $sram_lead_max] result=$result"
+            if {$result eq "fail"} {
+                fail "lane $lane SRAM lead [ns $lead] ns is outside [ns $sram_lead_min] to [ns $sram_lead_max] ns"
+            }
+        }
+    }
+}
+
+# ===========================================================================
+# Verdict
+# ===========================================================================
+
+if {[llength $failures] > 0} {
+    puts "CLOCK FAIL: [join $failures {; }]"
+    exit 1
+}
+puts "CLOCK PASS"
