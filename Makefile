@@ -101,26 +101,7 @@ picture: $(PNR)/3_place.odb
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF      := $(B)/handoff
-MODE_SDC_func    := constraints/xrf_chip.sdc constraints/xrf_func.sdc
-MODE_SDC_bist    := constraints/xrf_chip.sdc constraints/xrf_bist.sdc
-MODE_SDC_shift   := constraints/xrf_scan.sdc
-MODE_SDC_capture := constraints/xrf_scan.sdc constraints/xrf_capture.sdc
-
-handoff: $(PNR)/6_final.odb
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	    $(call layout_cmd,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) > $(HANDOFF)/handoff_$$corner.out 2>&1 \
-	    || { tail -20 $(HANDOFF)/handoff_$$corner.out; exit 1; }; \
-	done
-	cp $(PNR)/6_final.gds $(HANDOFF)/xrf_chip.gds
-	cp $(PNR)/6_final.v $(HANDOFF)/xrf_chip.v
-	cp $(PNR)/scan_chains.txt $(HANDOFF)/xrf_chip_scan_chains.txt
-	cp doc/xrf_chip_tap_instructions.csv $(HANDOFF)/
-	$(foreach mode,func bist shift capture,cat $(MODE_SDC_$(mode)) > $(HANDOFF)/xrf_chip_$(mode).sdc;)
-	tclsh scripts/pad_order_csv.tcl flow/pad_order.tcl > $(HANDOFF)/xrf_chip_pad_order.csv
-	ls -l $(HANDOFF)
+-include scripts/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Verification
