@@ -195,3 +195,4 @@ signoff: handoff
 -include scripts/layout_checks.mk
 -include scripts/equiv_fault.mk
 -include scripts/clock_report.mk
+-include scripts/exceptions.mk

@@ -88,14 +88,15 @@ set_input_delay  -clock clk_core -min 2.0 [get_ports scan_en]
 # Asynchronous resets
 # ===========================================================================
 
-# rst_n reaches only the two stages of the core and sys reset synchronizers.
-# Bound it to one core period so that an assertion clears both within a cycle,
-# and drop removal, since the second stage resolves a release near an edge.
+# rst_n is bounded to one core period and its removal check dropped, because
+# it reaches only the two stages of the core and sys reset synchronizers and
+# the second stage resolves a release near an edge. The bound lets an
+# assertion clear both stages within a cycle.
 set_max_delay  10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                      -from [get_ports rst_n]
 
-# jtag_trst_n reaches only the TCK reset synchronizer, bounded and released
-# the same way
+# jtag_trst_n is bounded and its removal check dropped in the same way,
+# because it reaches only the two stages of the TCK reset synchronizer.
 set_max_delay  10.0 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold                      -from [get_ports jtag_trst_n]
 
@@ -103,26 +104,30 @@ set_false_path -hold                      -from [get_ports jtag_trst_n]
 # Clock domain crossings
 # ===========================================================================
 
-# clk_sys and clk_core are unrelated. Bound each crossing to the core period,
-# so that a Gray pointer moves by one code per destination cycle and a held
-# word settles before its qualifier leaves the synchronizer, and drop hold,
-# which has no meaning between unrelated edges.
+# clk_sys and clk_core are unrelated, so every path between them is a
+# crossing, bounded to the core period with its hold check dropped. The bound
+# lets a Gray pointer move by one code per destination cycle and a held word
+# settle before its qualifier leaves the synchronizer. Besides the
+# synchronizers and the qualified words, the pair takes in the lockup latches
+# where a scan chain passes from the sys tree to the core tree, which carry
+# data only in shift.
 set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_sys]  -to [get_clocks clk_core]
 set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sys]
 set_false_path -hold                      -from [get_clocks clk_sys]  -to [get_clocks clk_core]
 set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks clk_sys]
 
-# jtag_tck and clk_core are unrelated. The BIST request, acknowledge and result
-# cross between them under the same bound and for the same reason.
+# jtag_tck and clk_core are unrelated and meet only at the BIST handshake,
+# so its request, acknowledge and result are bounded to the core period with
+# hold dropped, as above.
 set_max_delay  10.0 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk_core]
 set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks jtag_tck]
 set_false_path -hold                      -from [get_clocks jtag_tck] -to [get_clocks clk_core]
 set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks jtag_tck]
 
-# jtag_tck and clk_sys meet only on scan chain 0, which enters on a lane pin,
-# passes the TAP's registers and goes on into sys registers. The path carries
-# data in shift mode alone, so it is bounded by the sys period and its hold
-# is dropped like that of the other unrelated pairs.
+# jtag_tck and clk_sys meet only on scan chain 0, which carries data only in
+# shift, so its two crossings are bounded by the sys period with hold dropped
+# like those of the other unrelated pairs. The chain enters on a lane pin,
+# passes the TAP's registers and goes on into sys registers.
 set_max_delay  20.0 -ignore_clock_latency -from [get_clocks clk_sys]  -to [get_clocks jtag_tck]
 set_max_delay  20.0 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk_sys]
 set_false_path -hold                      -from [get_clocks clk_sys]  -to [get_clocks jtag_tck]

@@ -50,7 +50,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_scan]
 # The tester changes inputs from 2 ns to 10 ns after an edge at the clk_core
 # pin, which keeps the hold window of the operating inputs, and strobes outputs
 # 10 ns before the next edge, which leaves 30 ns for the scan-out mux and a
-# 4 mA pad into 5 pF. Scan-in shares lane*_data[1:0] and scan-out shares
+# 16 mA pad into 5 pF. Scan-in shares lane*_data[1:0] and scan-out shares
 # out_data[7:0].
 set test_inputs  [get_ports {lane*_data[*] lane*_valid enc_data[*] enc_valid spi_sclk spi_cs_n spi_mosi jtag_tms jtag_tdi scan_en}]
 set test_outputs [get_ports {out_data[*] out_valid out_frame spi_miso jtag_tdo}]
@@ -64,14 +64,13 @@ set_output_delay -clock clk_scan -min  0.0 $test_outputs
 # Asynchronous resets
 # ===========================================================================
 
-# With the synchronizers bypassed, rst_n drives every register's reset pin.
-# Bound it to half the scan period so that a release reaches all of them well
-# inside a tester cycle, and drop removal, since the tester keeps the clock
-# still around a reset edge.
-set_max_delay  20.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold                      -from [get_ports rst_n]
+# The tester releases rst_n 10 ns after an edge at the clk_core pin, as it
+# changes its other inputs. With the synchronizers bypassed rst_n drives
+# every register's reset pin, so recovery and removal are timed against
+# clk_scan.
+set_input_delay  -clock clk_scan -max 10.0 [get_ports rst_n]
+set_input_delay  -clock clk_scan -min 10.0 [get_ports rst_n]
 
-# jtag_trst_n still reaches the two TCK synchronizer stages, under the same
-# bound and for the same reason
-set_max_delay  20.0 -ignore_clock_latency -from [get_ports jtag_trst_n]
-set_false_path -hold                      -from [get_ports jtag_trst_n]
+# jtag_trst_n needs no bound here. In test mode rst_n takes its place at the
+# TCK reset synchronizer, and case analysis stops jtag_trst_n at that
+# multiplexer.

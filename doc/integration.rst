@@ -428,7 +428,9 @@ functional ports.
 
 The tester changes its inputs 10 ns after a rising edge of ``clk_core`` at
 the pin and strobes the outputs 10 ns before the next (design
-specification, section 5.9). The scan outputs reach ``out_data[7:0]``
+specification, section 5.9). ``rst_n`` must also change exactly 10 ns
+after a rising edge in the scan modes, because its recovery and removal
+are timed for that instant alone. The scan outputs reach ``out_data[7:0]``
 only while ``test_mode`` and ``scan_en`` are both high. In capture those
 pins carry the output registers, so the first bit of an unload is strobed
 after ``scan_en`` has returned high. Chain i enters on

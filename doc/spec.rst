@@ -141,8 +141,9 @@ Mode          ``test_mode``    ``scan_en``    BIST enable  Use
 ``capture``   1                0              0            scan capture at 25 MHz
 ============  ===============  =============  ===========  ==========================================
 
-In ``func`` and ``bist`` the three input clocks are declared as
-asynchronous groups. ``out_clk`` is generated on its port from
+In ``func`` and ``bist`` the three input clocks are unrelated, and every
+path between two of them is a crossing bounded by a maximum delay with its
+hold check dropped (section 11). ``out_clk`` is generated on its port from
 ``clk_core``, and the output bus is timed against it.
 
 2.3 Test clock multiplexers
@@ -760,13 +761,208 @@ pads to domains   ``rst_n``, ``jtag_trst_n``              ``xrf_reset_sync`` in 
 The lane, encoder and SPI inputs are synchronous to ``clk_sys`` at the
 pins (section 5.7) and are captured without a synchronizer.
 
-11 Basis of the figures
+11 Constraints
+==============
+
+The chip is timed in four modes, each read from its own list of
+constraint files. The files and clocks of each mode are listed below.
+
+=========  ===============================  =====================================
+Mode       Constraint files                 Clocks
+=========  ===============================  =====================================
+func       xrf_chip.sdc, xrf_func.sdc       ``clk_core``, ``clk_sys``,
+                                            ``jtag_tck``, ``out_clk``
+bist       xrf_chip.sdc, xrf_bist.sdc       ``clk_core``, ``clk_sys``,
+                                            ``jtag_tck``, ``out_clk``
+shift      xrf_scan.sdc                     ``clk_scan``, ``out_clk``
+capture    xrf_scan.sdc, xrf_capture.sdc    ``clk_scan``, ``out_clk``
+=========  ===============================  =====================================
+
+11.1 Exceptions
+---------------
+
+Every exception is a mode setting, a bound on a crossing or a bound on a
+reset pin. Case analysis sets the modes of section 2.2. In ``func`` and
+``bist`` the three input clocks are unrelated, so every path between two
+of them is a crossing. Such a path is bounded by ``set_max_delay
+-ignore_clock_latency`` and its hold check is dropped. These exceptions
+name the clock pair rather than the registers, so that a crossing added
+later, such as the lockup latch of a restitched scan chain, is bounded too
+and is never timed as if its two clocks were related. ``rst_n`` and
+``jtag_trst_n`` have no clock at their pins. They are bounded in the same
+way, and their removal checks are dropped.
+
+No multicycle path is used, and no false path lies inside one clock, so
+none needs a proof or a testbench assertion. The removal exception of the
+scan modes rests on the tester instead (section 11.3).
+
+.. exception table begin
+
+The exceptions of the four modes are listed below. The table is generated
+by ``make exceptions`` (``scripts/count_exceptions.tcl``) from the
+constraint files as they stand, on the final layout of run r10. An endpoint
+is a pin that a setup, hold, recovery or removal check or an output delay
+constrains, counted once in each mode that reads the exception.
+
+==================  ==============  =================  ======================  =========  ==============================================
+SDC line            Modes           Exception          From, through, to       Endpoints  Reason
+==================  ==============  =================  ======================  =========  ==============================================
+xrf_chip.sdc:11     func, bist      case analysis 0    ``test_mode``           --         Operation holds test_mode low, so the clock
+                                                                                          muxes put the sys and TCK trees on their own
+                                                                                          pads and the reset synchronizers stay in the
+                                                                                          reset paths.
+xrf_chip.sdc:95     func, bist      max delay 10.0 ns  from ``rst_n``          4          rst_n is bounded to one core period and its
+                                                                                          removal check dropped, because it reaches only
+                                                                                          the two stages of the core and sys reset
+                                                                                          synchronizers and the second stage resolves a
+                                                                                          release near an edge.
+xrf_chip.sdc:96     func, bist      false path (hold)  from ``rst_n``          4          As above.
+xrf_chip.sdc:100    func, bist      max delay 10.0 ns  from ``jtag_trst_n``    2          jtag_trst_n is bounded and its removal check
+                                                                                          dropped in the same way, because it reaches
+                                                                                          only the two stages of the TCK reset
+                                                                                          synchronizer.
+xrf_chip.sdc:101    func, bist      false path (hold)  from ``jtag_trst_n``    2          As above.
+xrf_chip.sdc:114    func, bist      max delay 10.0 ns  from ``clk_sys`` to     371        clk_sys and clk_core are unrelated, so every
+                                                       ``clk_core``                       path between them is a crossing, bounded to
+                                                                                          the core period with its hold check dropped.
+xrf_chip.sdc:115    func, bist      max delay 10.0 ns  from ``clk_core`` to    224        As above.
+                                                       ``clk_sys``
+xrf_chip.sdc:116    func, bist      false path (hold)  from ``clk_sys`` to     371        As above.
+                                                       ``clk_core``
+xrf_chip.sdc:117    func, bist      false path (hold)  from ``clk_core`` to    224        As above.
+                                                       ``clk_sys``
+xrf_chip.sdc:122    func, bist      max delay 10.0 ns  from ``jtag_tck`` to    1          jtag_tck and clk_core are unrelated and meet
+                                                       ``clk_core``                       only at the BIST handshake, so its request,
+                                                                                          acknowledge and result are bounded to the core
+                                                                                          period with hold dropped, as above.
+xrf_chip.sdc:123    func, bist      max delay 10.0 ns  from ``clk_core`` to    14         As above.
+                                                       ``jtag_tck``
+xrf_chip.sdc:124    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
+                                                       ``clk_core``
+xrf_chip.sdc:125    func, bist      false path (hold)  from ``clk_core`` to    14         As above.
+                                                       ``jtag_tck``
+xrf_chip.sdc:131    func, bist      max delay 20.0 ns  from ``clk_sys`` to     1          jtag_tck and clk_sys meet only on scan chain
+                                                       ``jtag_tck``                       0, which carries data only in shift, so its
+                                                                                          two crossings are bounded by the sys period
+                                                                                          with hold dropped like those of the other
+                                                                                          unrelated pairs.
+xrf_chip.sdc:132    func, bist      max delay 20.0 ns  from ``jtag_tck`` to    1          As above.
+                                                       ``clk_sys``
+xrf_chip.sdc:133    func, bist      false path (hold)  from ``clk_sys`` to     1          As above.
+                                                       ``jtag_tck``
+xrf_chip.sdc:134    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
+                                                       ``clk_sys``
+xrf_func.sdc:6      func            case analysis 0    ``scan_en``             --         scan_en is held low outside scan test.
+xrf_func.sdc:11     func            case analysis 0    24 pins ``*_BIST_EN``   --         The slices own the SRAM ports in operation, so
+                                                                                          the BIST port select is low.
+xrf_bist.sdc:6      bist            case analysis 0    ``scan_en``             --         scan_en is held low outside scan test.
+xrf_bist.sdc:11     bist            case analysis 1    24 pins ``*_BIST_EN``   --         The BIST engine owns every SRAM through its
+                                                                                          BIST ports in this mode.
+xrf_scan.sdc:11     shift, capture  case analysis 1    ``test_mode``           --         Scan test holds test_mode high, so the clock
+                                                                                          muxes put the sys and TCK trees on clk_core
+                                                                                          and the reset synchronizers are bypassed.
+xrf_scan.sdc:16     shift, capture  case analysis 0    24 pins ``*_BIST_EN``   --         The SRAMs are not scanned and stay on their
+                                                                                          functional ports.
+xrf_scan.sdc:71     shift, capture  max delay 20.0 ns  from ``rst_n``          13,440     rst_n is bounded to half the scan period and
+                                                                                          its removal check dropped, because the tester
+                                                                                          keeps clk_core still around a reset edge.
+xrf_scan.sdc:72     shift, capture  false path (hold)  from ``rst_n``          13,440     As above.
+xrf_capture.sdc:6   capture         case analysis 0    ``scan_en``             --         The capture cycle loads functional data, so
+                                                                                          scan_en is held low.
+Total                               26 exceptions                              56,232     Summed over the modes that read each
+                                                                                          exception.
+==================  ==============  =================  ======================  =========  ==============================================
+
+.. exception table end
+
+11.2 Crossing endpoints
+-----------------------
+
+The endpoints of the crossing bounds of ``func`` and ``bist`` are listed
+below by kind, from the endpoint list of the same count. Each hold
+exception covers exactly the endpoints of the bound next to it, and
+``bist`` has the same endpoints as ``func``.
+
+===========  ========================================================  =========
+Crossing     Endpoints                                                 Count
+===========  ========================================================  =========
+sys to core  first stages of the write pointer synchronizers           19
+sys to core  first stages of the ``CONTROL`` and request               5
+             synchronizers
+sys to core  FIFO words read by the reorder units and the encoder      193
+             port
+sys to core  configuration copies                                      146
+sys to core  scan data inputs behind the lockup latches                8
+core to sys  first stages of the read pointer synchronizers            19
+core to sys  first stages of the refuse, status and acknowledge        12
+             synchronizers
+core to sys  held counters copied into the sys domain                  192
+core to sys  configuration dirty flag, from the taken flag             1
+tck to core  first stage of the BIST request synchronizer              1
+core to tck  first stage of the BIST acknowledge synchronizer          1
+core to tck  BIST result copies                                        13
+sys to tck   scan data input of the TAP register at the head of        1
+             chain 0, from its scan-in pin
+tck to sys   scan data input of a lane FIFO word, behind the lockup    1
+             latch of chain 0
+===========  ========================================================  =========
+
+The scan paths carry data only in ``shift``, where every register is on
+``clk_scan`` and the files of ``func`` and ``bist`` are not read.
+
+11.3 Reset pins in the scan modes
+---------------------------------
+
+In ``shift`` and ``capture``, ``rst_n`` reaches the reset pins of all
+13,440 registers. The tester releases it 10 ns after a rising edge of
+``clk_core``, as it changes its other inputs (section 5.9), so it is given
+an input delay of exactly 10 ns against ``clk_scan`` and its recovery and
+removal checks are timed with no exception. The scan shift testbench
+releases ``rst_n`` at that time. With the 2 ns to 10 ns window of the
+other tester inputs, the removal check of
+``u_core.u_rst_core.release_stage[0]`` missed by 0.70 ns at the slow corner
+on the final layout of run r10, so the release time is part of the test
+procedure.
+
+``jtag_trst_n`` is not used in the scan modes. There ``rst_n`` takes its
+place at the TCK reset synchronizer, and case analysis stops
+``jtag_trst_n`` at that multiplexer, so it has no exception.
+
+11.4 Agreement with sign-off
+----------------------------
+
+Sign-off counts the exceptions and their endpoints on its own. Its figures
+and those of this count are compared below.
+
+=======================================================  ==========  =========
+Count                                                    Exceptions  Endpoints
+=======================================================  ==========  =========
+sign-off, run r10                                        28          56,268
+``make exceptions``, constraints of run r10              28          56,232
+``make exceptions``, present constraints                 26          56,232
+sign-off timing checks, r10 layout, present constraints  26          56,260
+=======================================================  ==========  =========
+
+Both count each exception line once, case analysis included, and add the
+endpoints over the modes. Sign-off also counts the pins at which an
+excepted reset path stops without a check: the bond pads of ``rst_n`` and
+``jtag_trst_n`` and the reset multiplexer inputs that case analysis
+blocks. There are six such pins in ``func`` and ``bist`` and three in
+``shift`` and ``capture``, each counted under both exceptions of its port,
+which gives the difference of 36 in run r10. The two ``jtag_trst_n``
+exceptions that the scan modes had until this revision reached only such
+pins, so their removal lowers sign-off's figure by 8 and leaves this count
+as it was.
+
+12 Basis of the figures
 =======================
 
-The figures of this document were read from the kit's Liberty and LEF
+The figures of sections 1 to 10 were read from the kit's Liberty and LEF
 views or computed from the interface specification, as each section
-shows. No timing analysis, power analysis or simulation has been run for
-them. The budgets of section 5 are checked by sign-off timing on the
+shows, and no timing analysis, power analysis or simulation was run for
+them. The exception counts of section 11 were measured on the final layout
+of the run that they name.
+The budgets of section 5 are checked by sign-off timing on the
 routed design in every mode at the slow and fast corners, and the power
 estimate of section 8.2 is replaced by the analysis of the routed design.
 The encoder path latency of section 6.2 is a budget that the RTL must meet
