@@ -162,6 +162,67 @@ so through a lockup latch (section 9.1).
 Clock gates (``xrf_clock_gate``) take ``test_mode`` on their test enable
 and are open in ``shift`` and ``capture``.
 
+2.4 Clock tree
+--------------
+
+``clk_core`` is distributed by a trunk that follows the floorplan. The
+core is divided into zones by the north strip and the four lane stripes
+across, and by the west column and the three bank columns along. Every
+sink of the pad's net is moved to a tap buffer at the centre of its zone.
+A root buffer under the ``clk_core`` pad drives the north strip and lane
+0's stripe, and each lane's stripe buffer drives the next stripe down, so
+the spine runs through the bank gaps. In each stripe a stripe buffer drives
+two arm buffers, and each arm drives the taps of two columns. The tree
+builder then builds the local tree below each tap. Every tap whose
+registers are clocked earlier than those of the latest tap is padded with
+delay cells until all taps lie within 0.05 ns. The five clock gates are fed
+from their stripe buffer and padded in the same way, because their
+registers lie a gate and a local tree below it. ``clk_sys`` gets the same
+trunk from its test clock multiplexer. The TCK tree (65 registers at
+20 MHz) is left to the tree builder.
+
+Each lane's three SRAM clock branches hang from the net of the trunk or
+of a local tree where the lead over the lane's slice registers first
+reaches 0.95 ns, and delay cells ahead of the branch buffers take back
+any lead above that. The aim lies above the 0.8 ns of section 5.5 because
+each 0.1 ns of lead spares hold buffers on the 56 functional inputs of
+every macro, while the same-bin loop (section 5.6) keeps over 4 ns of its
+budget for wire and variation.
+
+In the test modes the sys registers are clocked from the ``clk_core``
+root through their multiplexer, a path about 0.47 ns longer than the core
+spine at the slow corner. Delay cells ahead of the core spine, below the
+root that feeds the multiplexers, are added until the sys registers end
+no later than the core registers there, aiming at a lead of 0.15 ns in
+steps of the smallest delay cell (about 0.14 ns). The direct paths from core counters and
+read pointers into sys registers then need no hold buffers in ``shift`` and
+``capture``, and the functional ``clk_sys`` is not changed.
+
+The tree is built to the two targets below, at the slow corner on the
+extracted final layout. Register skew is the latest minus the earliest
+arrival at flip-flop clock pins of one clock. Clock gate inputs and
+lockup latches are not counted. The SRAM lead is the median arrival at a
+lane's slice registers minus the latest arrival at its twelve SRAM clock
+pins.
+
+=============================  ===========  =========================================
+Figure                         Target       Reason
+=============================  ===========  =========================================
+``clk_core``, ``clk_sys``      0.30 ns      3% of the core period, the share that
+register skew                  at most      the setup uncertainty gives to jitter
+SRAM lead, each lane           0.60 to      1.03 + 0.05 - 0.60 = 0.48 ns of SRAM
+                               1.10 ns      input hold is left for CLK to Q and wire
+                                            (0.33 ns and more); 1.10 ns takes 0.3 ns
+                                            from the same-bin loop (section 5.6)
+=============================  ===========  =========================================
+
+Skew is spent from every setup path like uncertainty, so the target keeps
+the tree to the same share of the period as the jitter allowance. The clock
+report (``make clock-report``) measures both targets and also gives, for
+each tree in the ``func`` and ``shift`` modes at both corners, the
+insertion delay and the worst launch-to-capture skew on timed paths. The
+latter includes the SRAM lead wherever a path ends at an SRAM pin.
+
 3 Resets
 ========
 
@@ -960,8 +1021,8 @@ as it was.
 The figures of sections 1 to 10 were read from the kit's Liberty and LEF
 views or computed from the interface specification, as each section
 shows, and no timing analysis, power analysis or simulation was run for
-them. The exception counts of section 11 were measured on the final layout
-of the run that they name.
+them. The clock tree figures of section 2.4 and the exception counts of
+section 11 were measured on the final layout of the run that each names.
 The budgets of section 5 are checked by sign-off timing on the
 routed design in every mode at the slow and fast corners, and the power
 estimate of section 8.2 is replaced by the analysis of the routed design.

@@ -38,11 +38,18 @@ foreach inst [$block getInsts] {
 # Register tree
 # ===========================================================================
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 clock_tree_synthesis \
+    -clk_nets                     $tree_nets \
     -buf_list                     $cts_buffers \
     -root_buf                     $cts_root_buffer \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
+
+pad_taps $core_taps
+pad_taps $sys_taps
+balance_test_trees $core_taps $sys_taps
 
 # ===========================================================================
 # SRAM branches
@@ -92,7 +99,7 @@ foreach lane [lsort -integer [dict keys $sram_pins]] {
         set net [$iterm getNet]
         lappend candidates $net
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set iterm [[$driver getInst] findITerm A]
@@ -120,24 +127,59 @@ foreach lane [lsort -integer [dict keys $sram_pins]] {
         $pin connect [dict get $branch_of $macro]
     }
 
-    foreach net $candidates {
-        foreach buffer $buffers {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-        }
+    proc lane_lead {lane registers} {
         estimate_parasitics -placement
         set arrivals {}
         foreach register $registers {
             lappend arrivals [pin_arrival $register]
         }
         set sram_arrivals {}
-        foreach pair [dict get $sram_pins $lane] {
+        foreach pair [dict get $::sram_pins $lane] {
             lappend sram_arrivals [pin_arrival [lindex $pair 0]]
         }
-        set lead [expr {[median $arrivals] - [tcl::mathfunc::max {*}$sram_arrivals]}]
+        return [expr {[median $arrivals] - [tcl::mathfunc::max {*}$sram_arrivals]}]
+    }
+
+    foreach net $candidates {
+        foreach buffer $buffers {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+        }
+        set lead [lane_lead $lane $registers]
         if {$lead >= $sram_clock_lead} {
             break
         }
+    }
+
+    # A tap of the trunk can lead by far more than planned: delay cells
+    # ahead of the lane's branch buffers take the excess back.
+    for {set round 1} {$round <= $tap_padding_rounds} {incr round} {
+        set excess [expr {$lead - $sram_clock_lead}]
+        set cell {}
+        foreach {master delay} $tap_delay_cells {
+            if {$excess >= $delay + $tap_tolerance} {
+                set cell $master
+                break
+            }
+        }
+        if {$cell eq {}} {
+            break
+        }
+        foreach buffer $buffers {
+            set name [$buffer getName]_delay_$round
+            set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+            set delay_net [odb::dbNet_create $block ${name}_net]
+            $delay_net setSigType CLOCK
+            lassign [$buffer getLocation] x y
+            $delay_inst setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
+            $delay_inst setPlacementStatus PLACED
+            [$delay_inst findITerm A] connect [[$buffer findITerm A] getNet]
+            [$delay_inst findITerm X] connect $delay_net
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $delay_net
+        }
+        detailed_placement
+        set lead [lane_lead $lane $registers]
     }
     puts [format "lane %d: SRAM clock from %s, lead %.3f ns on the median slice register" $lane [$net getName] $lead]
 }

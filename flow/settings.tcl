@@ -145,7 +145,24 @@ set cts_buffers         {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer     sg13g2_buf_16
 set cts_cluster_size    8
 set cts_cluster_diameter 60
-set sram_clock_lead     0.8
+set sram_clock_lead     0.95
+
+set clock_skew_target   0.30
+set sram_lead_min       0.60
+set sram_lead_max       1.10
+
+set clock_root_pad      u_pad_clk_core
+set trunk_buffer        sg13g2_buf_16
+set test_tree_lead      0.15
+set tap_padding_rounds  10
+set tap_tolerance       0.05
+set tap_delay_cells {
+    sg13g2_dlygate4sd3_1  0.80
+    sg13g2_dlygate4sd2_1  0.50
+    sg13g2_dlygate4sd1_1  0.40
+    sg13g2_buf_2          0.18
+    sg13g2_buf_1          0.14
+}
 set sram_branch_buffer  sg13g2_buf_8
 
 set route_adjustments {
