@@ -196,3 +196,4 @@ signoff: handoff
 -include scripts/equiv_fault.mk
 -include scripts/clock_report.mk
 -include scripts/exceptions.mk
+-include scripts/kit_decks.mk
