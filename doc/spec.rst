@@ -152,8 +152,10 @@ hold check dropped (section 11). ``out_clk`` is generated on its port from
 With ``test_mode`` high, a clock multiplexer at the root of the sys tree
 (``u_clk_sys_mux``) and one at the root of the TCK tree select the
 ``clk_core`` pad, so that the tester drives one clock and every register is
-on ``clk_scan``. Both are ``xrf_clock_mux`` instances in the north strip,
-the sys multiplexer at its west end next to the ``clk_sys`` pad. Case analysis on ``test_mode`` selects one
+on ``clk_scan``. Both are ``xrf_clock_mux`` instances. The sys
+multiplexer sits at the inner edge of the west column next to the
+``clk_sys`` pad, and the TCK multiplexer in the north strip near the
+``jtag_tck`` pad. Case analysis on ``test_mode`` selects one
 input of each multiplexer in every mode, so no register ever sees two
 clocks in one mode. The three trees stay separate in test mode, and their
 insertion delays differ. Scan chains that pass from one tree to another do
@@ -679,8 +681,10 @@ North  ``enc_data[7:0]``, ``enc_valid``, ``spi_sclk``, ``spi_cs_n``,       VDD, 
        ``scan_en``, ``rst_n``, ``clk_core`` (22)
 =====  ==================================================================  ==========================
 
-``clk_sys`` is placed at the north end of the west side, next to the clock
-roots. The pad order is a file of the hand-off.
+``clk_sys`` is the 13th pad of the west side from the south, between the
+lane 1 and lane 0 pads, halfway along the west column that holds the
+capture units. The pad order is a file of the
+hand-off.
 
 7.4 Routing
 -----------

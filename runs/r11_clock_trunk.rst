@@ -20,8 +20,8 @@ read with the new clock report and ``signoff run --only slack,electrical``.
 1. Trunk for ``clk_core`` only, sys tree left to the tree builder behind
    its multiplexer. ``clk_core`` skew fell to 0.190 ns, but ``clk_sys``
    rose to 0.331 ns, and in the test modes the sys registers ended 0.6 ns
-   after the core registers (the multiplexer hangs on the root, 1.3 mm
-   away). The ECO then needed 1,090 + 157 hold buffers for the direct
+   after the core registers (the multiplexer hangs on the root, 2.7 mm
+   away beside the ``clk_sys`` pad). The ECO then needed 1,090 + 157 hold buffers for the direct
    core-to-sys paths in ``shift`` (SPI counter copies and Gray pointer
    synchronizers, 206 endpoints at the fast corner before repair).
 2. Same trunk for ``clk_sys`` from its multiplexer, and delay cells ahead
