@@ -38,6 +38,10 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 # Layout and netlist
 # ---------------------------------------------------------------------------
 
+# Files that the layout stages write beside their databases
+$(PNR)/6_final.gds $(PNR)/6_final.v $(PNR)/6_final.def: $(PNR)/6_final.odb ;
+$(PNR)/scan_chains.txt: $(PNR)/3_place.odb ;
+
 $(HANDOFF)/xrf_chip.gds: $(PNR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
