@@ -363,6 +363,12 @@ pixel it corrects and never inside another record. Corrections wait in a
 queue of 16 entries; a full queue holds the lane that produces the next
 one. A pixel record starts only when the queue is empty.
 
+The queue takes at most one correction a cycle, and the correction records
+leave in the order in which their corrections entered it. When more than
+one lane has a correction ready, the queue takes the first of them in the
+order 0, 1, 2, 3, 0, counting from the lane after the one it took last
+(from lane 0 after a reset).
+
 =======  =========================================================
 Bits     Correction word 0
 =======  =========================================================

@@ -1511,6 +1511,52 @@ module xrf_tb;
     control_write(1'b0, 1'b0, 1'b0, 1'b0);
     snapshot_all(counts);
     check_corrected(counts);
+    stop_in_line();
+    restart_after_stop();
+  endtask
+
+  // Section 9.3: run cleared in line 0 of a new map while pixel 0 is swept,
+  // with the stage in pixel 1. The line ends as after a flush, pixels 0 to 2
+  // retire in order, and the scan stops instead of arming line 1.
+  task automatic stop_in_line();
+    stage_move_to(-768, 256, 250);
+    lanes_set(GEN_RANDOM, 4, 24, 6, 30);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    stage_move_to(256, 256, 500);
+    stage_move_to(384, 256, 4100);
+    while (!(out_in_record && out_is_pixel)) begin
+      sys_wait(1);
+    end
+    lanes_stop();
+    wait_us(3.0);
+    check_status_bits(32'h0006, 32'h0002, "line 0 running before run is cleared");
+    control_write(1'b0, 1'b0, 1'b0, 1'b0);
+    if (!(out_in_record && out_is_pixel)) begin
+      fail("bench: run was not cleared inside a pixel record");
+    end
+    wait_records(14, 400);
+    wait_us(5.0);
+    check_status_bits(32'h0006, 32'h0000, "scan stopped after run was cleared in line 0");
+  endtask
+
+  // Setting run again starts a new map at line 0, which runs both lines
+  task automatic restart_after_stop();
+    snapshot_t counts;
+    stage_move_to(-768, 256, 250);
+    lanes_set(GEN_RANDOM, 4, 24, 6, 30);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    for (int line = 0; line < 2; line++) begin
+      scan_line(256, 0, 500, 4100, 4 * 16 + 8);
+      stage_move_to(-768, 256, 250);
+      wait_records(14 + 4 * (line + 1), 400);
+      wait_us(5.0);
+    end
+    check_status_bits(32'h0006, 32'h0004, "restarted map of two lines done");
+    lanes_stop();
+    control_write(1'b0, 1'b0, 1'b0, 1'b0);
+    wait_us(3.0);
+    snapshot_all(counts);
+    check_corrected(counts);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2082,16 +2128,46 @@ module xrf_tb;
     check_corrected(counts);
   endtask
 
+  // Lanes and bins of the correction records seen from index first on
+  task automatic expect_correction_order(int first, int lane_order [$], int bin_order [$], string what);
+    int seen;
+    seen = corrections.size() - first;
+    if (seen != lane_order.size()) begin
+      fail($sformatf("%s: %0d correction records, expected %0d", what, seen, lane_order.size()));
+    end
+    for (int i = 0; i < seen && i < lane_order.size(); i++) begin
+      if (corrections[first + i].lane != lane_order[i] || corrections[first + i].bin != bin_order[i]) begin
+        fail($sformatf("%s: correction %0d is lane %0d bin %0d, expected lane %0d bin %0d", what, i,
+                       corrections[first + i].lane, corrections[first + i].bin, lane_order[i], bin_order[i]));
+      end
+    end
+  endtask
+
   // Section 6.3: a late event whose first pixel has left its bank and whose
   // second pixel is being swept past its bin gives one OUTSIDE share and one
   // correction. A long encoder interval keeps its bracket among the last four
   // samples until the sweep of pixel 1 has passed the bins of every lane.
+  //
+  // Section 8.3: the four lanes get identical words at the same sys edges,
+  // so their corrections are ready in the same cycles and enter the queue in
+  // turn from lane 0, the first lane after a reset. In the sweep of pixel 2
+  // single late events follow each other far enough apart that each one's
+  // correction is queued alone. Their lanes pair every lane with every lane
+  // once, the first pair with lane 3 of the burst, so the lane taken last
+  // and the lane that asks next appear in all 16 combinations.
   task automatic retire_late_share();
     localparam int INTERVAL = 4800;
     localparam int EVENTS   = 4;
+    localparam int SPACING  = 24;
+    int        single_lanes [$] = '{0, 0, 1, 1, 2, 2, 3, 3, 0, 2, 0, 3, 1, 3, 2, 1, 0};
     int        base;
+    int        burst_first;
+    int        expected_lanes [$];
+    int        expected_bins [$];
     longint    before_count;
     longint    before_x;
+    longint    second_count;
+    longint    second_x;
     snapshot_t counts;
 
     base = records.size();
@@ -2104,12 +2180,15 @@ module xrf_tb;
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     stage_speed(256, INTERVAL);
 
-    // Sample j is the first at or past centre 1
+    // Sample j is the first at or past centre 1, and j + 1 the first at or
+    // past centre 2, because the stage moves one pitch per sample
     while (!(enc_last_x >= 256 && enc_previous_x < 256)) begin
       sys_wait(1);
     end
     before_count = enc_previous_count;
     before_x     = enc_previous_x;
+    second_count = enc_last_count;
+    second_x     = enc_last_x;
 
     // Pixel 0 recorded, the sweep of pixel 1 past bin 3 of lane 3
     while (records.size() < base + 1 || !out_in_record) begin
@@ -2117,6 +2196,7 @@ module xrf_tb;
     end
     sys_wait(3150);
 
+    burst_first = corrections.size();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_retired_below[lane] = 1;
       for (int i = 0; i < EVENTS; i++) begin
@@ -2126,6 +2206,25 @@ module xrf_tb;
         plan.stamp       = before_count + (256 - before_x) * INTERVAL * (i + 1) / (256 * (EVENTS + 1));
         lane_queue[lane].push_back(plan);
       end
+    end
+    wait_lanes_idle();
+
+    // Pixel 1 recorded, the sweep of pixel 2 past bin 16 of lane 3
+    while (records.size() < base + 2 || !(out_in_record && out_is_pixel)) begin
+      sys_wait(1);
+    end
+    sys_wait(3150);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_retired_below[lane] = 2;
+    end
+    foreach (single_lanes[i]) begin
+      word_plan_t plan;
+      plan             = fixed_word(4 * i, 1, 0);
+      plan.fixed_stamp = 1'b1;
+      plan.stamp       = second_count + (512 - second_x) * INTERVAL * (i + 1) / (256 * (single_lanes.size() + 1));
+      lane_queue[single_lanes[i]].push_back(plan);
+      sys_wait(SPACING);
     end
     wait_lanes_idle();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2142,6 +2241,19 @@ module xrf_tb;
         fail($sformatf("no correction record for the late events of lane %0d in swept bins of pixel 1", lane));
       end
     end
+
+    // Queue order
+    for (int i = 0; i < EVENTS; i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected_lanes.push_back(lane);
+        expected_bins.push_back(i);
+      end
+    end
+    foreach (single_lanes[i]) begin
+      expected_lanes.push_back(single_lanes[i]);
+      expected_bins.push_back(i);
+    end
+    expect_correction_order(burst_first, expected_lanes, expected_bins, "corrections of pixels 1 and 2");
   endtask
 
   task automatic queue_stamped(int lane, int energy, longint stamp);
