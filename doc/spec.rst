@@ -865,7 +865,7 @@ scan modes rests on the tester instead (section 11.3).
 
 The exceptions of the four modes are listed below. The table is generated
 by ``make exceptions`` (``scripts/count_exceptions.tcl``) from the
-constraint files as they stand, on the final layout of run r10. An endpoint
+constraint files as they stand, on the final layout of run r12. An endpoint
 is a pin that a setup, hold, recovery or removal check or an output delay
 constrains, counted once in each mode that reads the exception.
 
@@ -928,13 +928,9 @@ xrf_scan.sdc:11     shift, capture  case analysis 1    ``test_mode``           -
                                                                                           and the reset synchronizers are bypassed.
 xrf_scan.sdc:16     shift, capture  case analysis 0    24 pins ``*_BIST_EN``   --         The SRAMs are not scanned and stay on their
                                                                                           functional ports.
-xrf_scan.sdc:71     shift, capture  max delay 20.0 ns  from ``rst_n``          13,440     rst_n is bounded to half the scan period and
-                                                                                          its removal check dropped, because the tester
-                                                                                          keeps clk_core still around a reset edge.
-xrf_scan.sdc:72     shift, capture  false path (hold)  from ``rst_n``          13,440     As above.
 xrf_capture.sdc:6   capture         case analysis 0    ``scan_en``             --         The capture cycle loads functional data, so
                                                                                           scan_en is held low.
-Total                               26 exceptions                              56,232     Summed over the modes that read each
+Total                               24 exceptions                              2,472      Summed over the modes that read each
                                                                                           exception.
 ==================  ==============  =================  ======================  =========  ==============================================
 
