@@ -364,7 +364,8 @@ proc pad_taps {taps} {
 # core spine, until the sys registers lead the core registers by
 # test_tree_lead. The lead protects the direct paths from core counters and
 # Gray pointers into sys registers, which outnumber those the other way. The
-# multiplexers stay on the root, and the functional clk_sys is not touched.
+# sys multiplexer stays on the root, and the functional clk_sys is not
+# touched.
 proc median_arrival {taps} {
     set values [lsort -real [dict values [tap_arrivals $taps]]]
     return [lindex $values [expr {[llength $values] / 2}]]
@@ -434,5 +435,18 @@ proc balance_test_trees {core_taps sys_taps} {
         $input disconnect
         $input connect $net
         detailed_placement
+    }
+
+    # The TAP's registers face the tester pins in the test modes, and
+    # sign-off holds port registers near the mean arrival of clk_scan, so
+    # the TCK multiplexer follows the core spine past the delay cells.
+    if {$spine_driver ne "NULL"} {
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && [string match *u_clk_tck_mux* [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect [[$spine_driver findITerm X] getNet]
+                puts "trunk test-mode balance: TCK multiplexer moved behind the spine delay"
+            }
+        }
     }
 }

@@ -76,6 +76,13 @@ name     = ["lane*", "enc_*", "spi_sclk", "spi_cs_n", "spi_mosi", "jtag_tms", "j
 modes    = ["shift", "capture"]
 input_ns = [2.0, 10.0]
 
+# The tester releases rst_n at one fixed time, 10 ns after the clock edge,
+# so that recovery and removal are both timed in the scan modes.
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["shift", "capture"]
+input_ns = [10.0, 10.0]
+
 [[timing.port]]
 name      = ["out_data*", "out_valid", "out_frame", "spi_miso", "jtag_tdo"]
 modes     = ["shift", "capture"]
