@@ -582,8 +582,8 @@ reports them as unannotated and takes each pin's load from the SDC's
 ===========================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column is completed from the release run, and an
-entry of "release run" marks a figure still to be entered.
+items below. The last column gives the figure of release run r12
+(commit ``b785620``), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -615,29 +615,38 @@ entry of "release run" marks a figure still to be entered.
      - Output load of 5 pF above the 16 mA pad's Liberty
        ``max_capacitance`` (2.10 pF slow, 4.21 pF typical)
      - Accepted inside the pad's delay tables, which extend to 15 pF
-     - worst output slack: release run
+     - worst output setup slack +2.328 ns (``spi_miso``, slow corner),
+       worst output hold +0.326 ns (``out_data[12]``, fast corner)
    * - 5
      - Cell count above the estimate of about 31,000 instances
      - 67,209 cells after the first area pass (r01), 68,382 cells and
        1.485 mm2 of standard cells at sign-off (r10). The core grew to
        2,872.8 um and the die to 3,600 um a side, from the planned
        2,640 um and about 3,360 um.
-     - cells, area: release run
+     - 68,382 cells after synthesis, 84,023 instances routed with the pad
+       ring, 1.507 mm2 of standard cells (56.67% utilization)
    * - 6
-     - Sign-off items open in r10: ``mutants`` (25 of 30 over all
-       modules, bar 26) and ``routing`` (``top_layer``, the 78 ports on
-       their TopMetal2 bond pads)
-     - On the sign-off pending list
-     - verdict: release run
+     - Sign-off items open at release: ``mutants`` (25 of 30 over all
+       modules, bar 26; 18 of 20 in control logic, bar 14)
+     - On the sign-off pending list, with each survivor's reading in the
+       testbench notes
+     - ``SIGNOFF FAIL``: mutants 25 of 30 and the setup-slack record; not
+       signed off
    * - 7
-     - The kit's extra DRC rules and its stricter antenna deck were not
-       run (r10)
-     - Sign-off's DRC and antenna checks passed without them
-     - release run
+     - The kit's full DRC rule set reports 1,056 markers of its recommended
+       rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
+       TopMetal2 at the pad cells' outer edge. The strict antenna deck
+       reports none.
+     - The pad cells end their pad metal on Metal3 to TopMetal1 4 um short
+       of a 3 um stub at their outer edge, and the bond pad joins the stub;
+       Metal2 carries the connection. Moving the bond pads 2.5 um into the
+       cells left 1,122 markers, and 3.0 um left the pad nets open to the
+       extractor. The mandatory rules are clean.
+     - both decks on the layout of commit 19f0878 (run r12 record)
    * - 8
      - Duty-cycle tolerance of the clocks not analysed
      - Timing is closed at 50% on every clock
-     - release run
+     - not analysed
    * - 9
      - Supply sequence between VDD and IOVDD not specified
      - Both resets are held low until both supplies are in range
@@ -647,12 +656,12 @@ entry of "release run" marks a figure still to be entered.
        (19 on the east side, with 2 IOVDD and 2 IOVSS pads) not analysed
      - Up to 19 outputs, ``out_clk`` included, switch on one edge into
        5 pF each
-     - release run
+     - not analysed
    * - 11
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - release run
+     - shift of all 8 chains passes (r12)
    * - 12
      - The timing views model the functional mode only, without path
        exceptions that use ``-through`` or ``-to``

@@ -865,7 +865,9 @@ scan modes rests on the tester instead (section 11.3).
 
 The exceptions of the four modes are listed below. The table is generated
 by ``make exceptions`` (``scripts/count_exceptions.tcl``) from the
-constraint files as they stand, on the final layout of run r12. An endpoint
+constraint files as they stand, on the final layout of the flow at commit
+19f0878. Sign-off counted the same exceptions and endpoints on the release
+layout of run r12. An endpoint
 is a pin that a setup, hold, recovery or removal check or an output delay
 constrains, counted once in each mode that reads the exception.
 
@@ -995,25 +997,25 @@ place at the TCK reset synchronizer, and case analysis stops
 Sign-off counts the exceptions and their endpoints on its own. Its figures
 and those of this count are compared below.
 
-=======================================================  ==========  =========
-Count                                                    Exceptions  Endpoints
-=======================================================  ==========  =========
-sign-off, run r10                                        28          56,268
-``make exceptions``, constraints of run r10              28          56,232
-``make exceptions``, present constraints                 26          56,232
-sign-off timing checks, r10 layout, present constraints  26          56,260
-=======================================================  ==========  =========
+==========================================================  ==========  =========
+Count                                                       Exceptions  Endpoints
+==========================================================  ==========  =========
+sign-off, run r10 (constraints before this revision)        28          56,268
+``make exceptions``, same constraints, r10 layout           28          56,232
+sign-off, run r12 (present constraints)                     24          2,496
+``make exceptions``, present constraints, 19f0878 layout    24          2,472
+==========================================================  ==========  =========
 
 Both count each exception line once, case analysis included, and add the
 endpoints over the modes. Sign-off also counts the pins at which an
 excepted reset path stops without a check: the bond pads of ``rst_n`` and
 ``jtag_trst_n`` and the reset multiplexer inputs that case analysis
-blocks. There are six such pins in ``func`` and ``bist`` and three in
-``shift`` and ``capture``, each counted under both exceptions of its port,
-which gives the difference of 36 in run r10. The two ``jtag_trst_n``
-exceptions that the scan modes had until this revision reached only such
-pins, so their removal lowers sign-off's figure by 8 and leaves this count
-as it was.
+blocks. There are six such pins in ``func`` and ``bist``, each counted
+under both exceptions of its port, which gives the difference of 24. In
+run r10 the scan modes added three such pins under each of their four
+reset exceptions, for a difference of 36. Those four exceptions are gone:
+``rst_n`` is now timed in the scan modes (section 11.3), and
+``jtag_trst_n`` reached no checked pin there.
 
 12 Basis of the figures
 =======================

@@ -18,4 +18,6 @@ r06    ECO          +1.84       0          +0.09      0          0           -- 
 r08    sign-off     met         --         met        0          0           68,382  1.477
 r09    sign-off     +1.302      --         +0.093     0          0           68,382  1.484
 r10    sign-off     +1.302      --         +0.107     0          0           68,382  1.485
+r11    sign-off     +1.105      --         +0.123     0          --          68,382  1.497
+r12    sign-off     +1.848      --         +0.124     0          0           68,382  1.507
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================

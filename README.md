@@ -13,101 +13,132 @@ a 100 MHz core clock, twelve SRAMs and a 96-pad ring.
 
 ![Routed layout](runs/xrf_chip_route.png)
 
-The final chip of run r10: four lane rows of three banks with their logic
-channels below each row, the north strip with SPI, TAP, BIST and encoder
-port, the core ring and strap mesh, and the pad ring with its bond pads.
+The final chip of release run r12: four lane rows of three banks with their
+logic channels below each row, the north strip with SPI, TAP, BIST and
+encoder port, the core ring and strap mesh, and the pad ring with its bond
+pads.
 
-**The chip is not signed off.** The items still open are listed below and
-in `signoff/pending`.
+**Release 1.0 is commit `b785620`, built and judged by run r12.**
+**It is not signed off.** Sign-off ended `SIGNOFF FAIL xrf_chip: 28 passed;
+failed: mutants, record`, and one own check, the clock report, missed its
+skew target. The causes and what was tried are listed under "What is
+closed and what is open" below and in `runs/r12_release.rst`.
 
 ## Targets and results
 
-Sign-off figures come from r10, `make signoff` from a clean checkout of
-commit `958bbc6` that ran the `signoff` command to its verdict and then
-every own check, and from the earlier whole runs r05, r07, r08 and r09
-where named. Flow figures come from the runs named. Everything else is
-marked.
+Every figure below comes from run r12: `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a fresh clone of `b785620` with an
+empty build folder, which built the chip, ran the `signoff` command to its
+verdict and then every own check (record `runs/r12_release.rst`). Figures of
+other runs are marked.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode | 100 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 78 of 78 items; worst +1.302 ns (shift, slow) | r10 |
-| Hold, every mode | 50 ps | met in every mode and corner; worst +0.107 ns (bist, fast) | r10 |
-| DRC | the kit's deck with density | clean | r10 |
-| LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout | r09, r10 |
-| Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items (two loads at 321 and 317 fF in r09, before the ECO's second round) | r10 |
-| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns | constrained and met (sign-off `sdc`, `constrained`, `slack`) | r10 |
-| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times 121 mW: VDD 0.82%, VSS 1.24%; sign-off `ir` 0.63% at the 77.6 mW workload | r10 |
-| Utilization | 56%, square core | 56.4% of a 2,872.8 um square core (cells 1.485 mm2, macros 3.170 mm2) | r10 |
-| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 82,655 placed with the clock tree and repair buffers | r10 |
-| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5 with no router violations; the 78 ports are the pads' TopMetal2 bond pads (open) | r10 |
-| Hold buffers | under 8% of cell area | 1,131 hold buffers, 0.91% of the standard-cell area (own check) | r10 |
-| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist (own check) | r10 |
-| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles, all 12 pass; a faulty bank is reported (final netlist, own check) | r10 |
-| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r10 |
-| Event rate | at most 8 cycles an event | 8.0 cycles (bench) | r10 |
-| Coverage | 90% of lines and branches | lines 98.2%, branches 95.2% | r10 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 and 16 of 20 (open) | r10 |
-| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r10 |
+| Setup, every mode | 100 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 84 of 84 items; worst +1.848 ns (func and bist, slow); shift +5.683, capture +9.395 | r12 |
+| Hold, every mode | 50 ps | met in every mode and corner; worst +0.124 ns (fast corner) | r12 |
+| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver; the kit's full rule set (run apart, r10 GDS) adds only 1,056 markers of the recommended rule Pad.fR where the bond pads meet the kit's pad cells (open) | r12 |
+| LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout | r12 |
+| Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items | r12 |
+| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | constrained and met, port registers within 1.2 ns of the mean arrival (sign-off `sdc` 40 of 40, `constrained`, `clocks` 32 of 32, `slack`) | r12 |
+| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times 128.1 mW (functional, above shift): VDD 0.88%, VSS 1.32%; sign-off `ir` 0.69% at the 83.6 mW workload | r12 |
+| Utilization | 56%, square core | 56.67% of a 2,872.8 um square core (cells 1.507 mm2, macros 3.170 mm2) | r12 |
+| Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die (sign-off `goals`) | r12 |
+| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 84,023 instances in the routed database with the clock tree, repair and hold buffers and the pad ring (the estimate was low by a factor of 2.2, design specification, section 13) | r12 |
+| Signal layers | Metal1 to Metal5 | every signal and clock net on Metal2 to Metal5; the 78 TopMetal2 pins are the bond pads (own check `signal-layers`) | r12 |
+| Hold buffers | under 8% of cell area | 1,536 hold buffers, 1.06% of the standard-cell area (own check) | r12 |
+| Clock skew | `clk_core` and `clk_sys` register skew at most 0.30 ns at the slow corner; SRAM lead 0.60 to 1.10 ns (design specification, section 2.4) | `clk_core` 0.426 ns (open: target missed), `clk_sys` 0.126 ns; SRAM leads 0.950 to 1.062 ns (own check `clock-report`; r10: 0.576 ns and 0.84 to 1.73 ns) | r12 |
+| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist (own check) | r12 |
+| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles, all 12 pass (final netlist, own check) | r12 |
+| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r12 |
+| Event rate | at most 8 cycles an event | 8.0 cycles (bench) | r12 |
+| Coverage | 90% of lines and branches | lines 98.2%, branches 95.2% | r12 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 and 18 of 20 (open) | r12 |
+| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r12 |
+| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit finds 0 markers (layout of `19f0878`, 64 minutes) | r12 |
 
-The run records are in `runs/`, with `runs/runs.rst` as the table.
+The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
 ## What is closed and what is open
 
 Closed: the specification, unit interfaces and design review; the protocol
 models; the RTL of every unit at full size; the chip testbench and its
-reference model (12 runs, 90% line and branch coverage); constraints for
-all four modes; synthesis; floorplan, pad ring, power grid with every
-supply pad joined, scan, clock tree, routing, the two-round ECO, fill,
-seal ring and GDS; the hand-off views; gate-level simulation from random
-starts; equivalence of the final netlist with the synthesized one and
-with the RTL; setup and hold in every mode and corner; slew, load and
-fanout; crossings; DRC with density; LVS of the final layout; static IR
-drop; the record of sign-off figures in `runs/signoff.csv`; and every own
-check on the final layout (scan shift, BIST from the TAP, four-state
-reset, hold share, TopMetal2 spacing, IR drop at the power margin,
-floorplan and chain balance, clock report).
+reference model; constraints for all four modes, with every exception
+counted and given its reason (design specification, section 11);
+synthesis; floorplan, pad ring, power grid with every supply pad joined,
+scan, the designed clock trunk (section 2.4), routing, the two-round ECO,
+fill, seal ring and GDS; the hand-off views and integration notes;
+gate-level simulation from random starts; equivalence of the final
+netlist with the synthesized one and with the RTL; setup and hold in every
+mode and corner; slew, load and fanout; port budgets and port-register
+skew; crossings; DRC with density; LVS of the final layout; static IR
+drop; the die-area goal; and the own checks of scan shift, BIST from the
+TAP, four-state reset, hold share, TopMetal2 spacing, IR drop at the power
+margin, signal layers, floorplan and chain balance (all in r12). The
+strict antenna deck finds no marker.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Mutants: 25 of 30 caught over all modules, against a bar of 26 (16 of
-  20 in control logic, bar 14). Two of the seven survivors of the draw
-  were caught by a bench part added for them. The five left are read in
-  `tb/README.rst` as unobservable at the pins under legal traffic.
-- The routing check counts the 78 signal ports, which are the pad cells'
-  TopMetal2 bond pads, as nets above Metal5. The locked layer limit was
-  written for routed signals, which use Metal2 to Metal5 only; the
-  requirements put the grid, not the pads, on the top metals.
+- Mutants: 25 of 30 caught over all modules against a bar of 26 (18 of 20
+  in control logic, bar 14). The stop and queue-order parts added to the
+  bench catch the two survivors that had not been worked out, but both lie
+  in the control-logic draw. The five left are read in `tb/README.rst` as
+  equivalent or not visible at the pins. Listed in `signoff/pending`.
+- Clock skew: `clk_core` register skew 0.426 ns at the slow corner in r12
+  against the target of 0.30 ns (0.576 ns in r10). The same trunk gave
+  0.190 to 0.255 ns on the trial layouts of r11. The taps are padded on the
+  placement estimate, which misses the routing detours of the long spine,
+  so in r12 the north-strip taps end 0.2 to 0.4 ns early. Re-padding the
+  taps on the extracted layout in the ECO is the next step. Listed in
+  `signoff/pending`.
+- Record: r12 found its setup slack (1.848 ns) outside 0.2 ns of the
+  recorded 1.105 ns, because the record was made before the TCK
+  multiplexer moved. `runs/signoff.csv` was renewed from r12's layout after
+  the run (`signoff run --only slack --record`), so the next run compares
+  against it.
+- The kit's recommended rule Pad.fR (1,056 markers where the bond pads
+  meet the pad cells; sign-off leaves them out as inside the kit's cells).
+  Two bond-pad offsets were tried and failed (`runs/r12_release.rst`).
 
-Not checked by an own script: clock-pin slew, because the constraints set
-no clock-path transition limit, so the requirement does not apply. The
-sign-off `clocks` check holds the clock slew at 150 ps at the typical
-corner and passes.
+Weaknesses found and listed, with no failing check behind them:
 
-## Proposed outline
-
-From the measured cell area, 1.41 mm2 placed beside 3.17 mm2 of SRAM at
-56% gives a square core of 2,872.8 um (8.25 mm2) and, with the 180 um pad
-ring, 70 um bond pads and 70 um seal-ring margin on each side, a square die
-of 3,600 um (12.96 mm2). The clock tree, repair and hold buffers bring the
-final cell area to 1.485 mm2, or 56.4% of that core (r10). This outline is
-proposed as the die-area goal at RTL freeze.
+- The TCK tree (65 registers) is left to the tree builder. Its four
+  falling-edge instruction registers read 1.9 ns after the rising-edge
+  ones at the slow corner, on paths with half of the 50 ns period.
+- In the reorder window, a new event older than every held one when the
+  window is full may leave after the current oldest, which the interface
+  specification (section 7.1) may not allow for events less than `SPAN`
+  out of order. No test covers the case.
+- An x read of the bank tables past their end in `xrf_rotation`, which the
+  equivalence proof takes as a don't-care.
+- The equivalence fault case ends with no answer rather than a
+  difference.
+- The bench keeps clear of OLD outcomes near a sample.
+- The scan-mode reset is timed for a release exactly 10 ns after a clock
+  edge, so the tester must keep that time (integration notes, section 7.2).
+- Hold-buffer counts move with small changes of the layout: 1,077 to
+  1,880 over the trial layouts of r11 and a bond-pad trial, against the
+  limit of about 10,500 that 8% of the cell area allows.
 
 ## Building
 
 `make` builds everything from the committed files: synthesis, the layout
 stages, the GDS and the hand-off views in `build/handoff/`. Each stage
-reruns only when the content of its inputs changes. `build/` may be a link
-to a cache folder.
+reruns only when the content of its inputs changes. `build/` may be a plain
+folder or a link to a cache folder.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis netlist in `build/synth/` |
 | `make place` / `cts` / `route` / `eco` / `final` | layout stages in `build/pnr/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pad order, scan chains, TAP table |
+| `make handoff` | the hand-off views listed below, in `build/handoff/` |
 | `make bench` | the chip testbench under the sign-off command |
 | `make model` | the Murphi protocol models (needs Rumur) |
 | `make signoff` | the sign-off command and every own check on the final layout |
-| `make signoff SIGNOFF_FLAGS=--record` | the same, and renews the sign-off figures in `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--release` | the same at the release bars, against the figures in `runs/signoff.csv` |
+| `make signoff SIGNOFF_FLAGS=--record` | a whole run that renews `runs/signoff.csv` (sign-off refuses `--record` with `--release`) |
+| `make clock-report` | insertion, skew and SRAM lead of every clock tree against the targets |
+| `make exceptions` | the exception table of the design specification, section 11 |
+| `make antenna-strict` / `make drc-extra` | the kit's antenna deck without diode credit, and its full rule set (an hour or more each; not part of `make signoff`) |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`. From an empty build folder it runs the
@@ -119,7 +150,26 @@ that fail pass on only where `signoff/pending` names them.
 
 The project needs the IHP SG13G2 kit, the OpenROAD flow platform files,
 the `signoff` command, Verilator, KLayout and the tools named in
-`tools/README.rst`, which also says which tool runs each step.
+`tools/README.rst`, which gives their versions for the release run and
+which tool runs each step.
+
+## Hand-off views
+
+`make handoff` writes the views below into `build/handoff/`, with
+`xrf_chip.sha256` over them. `doc/integration.rst` is the integration
+datasheet that goes with them.
+
+| File | Format | What it holds |
+|---|---|---|
+| `xrf_chip.gds` | GDSII | final layout with pads, bond pads, seal ring and fill |
+| `xrf_chip.v` | Verilog | final netlist with pads, scan chains and lockup latches (pad-ring and fill cells included) |
+| `xrf_chip.lef` | LEF | abstract, 82 pins on the bond pads |
+| `xrf_chip_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | Liberty | timing view of the functional mode at each corner |
+| `xrf_chip_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef` | SPEF | signal-net parasitics, capacitance scaled 1.12 / 1.00 / 0.88 from the kit's single RC corner |
+| `xrf_chip_{func,bist,shift,capture}.sdc` | SDC | each mode's constraints as sign-off reads them, clocks propagated |
+| `xrf_chip_pad_order.csv` | CSV | side, position, bond-pad centre, cell, signal, direction, drive, load limits |
+| `xrf_chip_scan_chains.txt` | text | test-pin values, chain map, every cell with its stage, edge and clock tree |
+| `xrf_chip_tap_instructions.csv` | CSV | instruction codes, IDCODE fields, data-register bits, TDO launch |
 
 ## Repository
 
@@ -130,9 +180,9 @@ the `signoff` command, Verilator, KLayout and the tools named in
 | `tb/` | chip testbench and reference model |
 | `model/` | Murphi models of the accumulation protocol |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages, scan scripts, pad order, ECO |
-| `scripts/` | the project's own checks |
+| `flow/` | layout stages, clock trunk, scan scripts, pad order, ECO, hand-off views |
+| `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `tools/` | tool-specific scripts and versions |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout picture, recorded sign-off figures |
 | `tests/` | own test benches, and inputs written for the tests in `tests/cases/` |
