@@ -54,7 +54,7 @@ other runs are marked.
 | Coverage | 90% of lines and branches | lines 98.2%, branches 95.2% | r12 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 and 18 of 20 (open) | r12 |
 | TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r12 |
-| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit finds 0 markers (layout of `19f0878`, 64 minutes) | r12 |
+| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit finds 0 markers (r10 GDS and the `19f0878` layout, 64 minutes each) | r12, deck apart |
 
 The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
