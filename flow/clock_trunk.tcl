@@ -439,14 +439,26 @@ proc balance_test_trees {core_taps sys_taps} {
 
     # The TAP's registers face the tester pins in the test modes, and
     # sign-off holds port registers near the mean arrival of clk_scan, so
-    # the TCK multiplexer follows the core spine past the delay cells.
+    # the TCK multiplexer follows the core spine past the delay cells. It
+    # gets a branch buffer of its own beside the spine buffer: hung on the
+    # spine net, its 1.2 mm wire made the repair put a buffer ahead of the
+    # lane 0 stripe, which then clocked every lane stripe 0.25 ns after the
+    # north strip in run r12.
     if {$spine_driver ne "NULL"} {
+        set branch NULL
         foreach iterm [$root_net getITerms] {
             if {[$iterm isInputSignal] && [string match *u_clk_tck_mux* [[$iterm getInst] getName]]} {
+                if {$branch eq "NULL"} {
+                    set branch [trunk_cell clk_core_tck_branch [expr {[um $x] + 10.0}] [um $y]]
+                    [$branch findITerm A] connect [[$spine_driver findITerm A] getNet]
+                }
                 $iterm disconnect
-                $iterm connect [[$spine_driver findITerm X] getNet]
-                puts "trunk test-mode balance: TCK multiplexer moved behind the spine delay"
+                $iterm connect [[$branch findITerm X] getNet]
+                puts "trunk test-mode balance: TCK multiplexer on its own branch behind the spine delay"
             }
+        }
+        if {$branch ne "NULL"} {
+            detailed_placement
         }
     }
 }
