@@ -292,8 +292,11 @@ when:
 * the line ends, or ``CONTROL.flush`` is written (every event is released).
 
 Events of one lane that arrive out of order by less than ``SPAN`` are
-thereby processed in timestamp order. An event that arrives after a younger
-one has left is still processed; it is "late". The release horizon of the
+thereby processed in timestamp order, with one exception. When the window
+is full, the oldest held event leaves in the cycle in which the new event
+is placed, even when the new event is older than every held one, and the
+new event then leaves after it. An event that arrives after a younger one
+has left, this one included, is still processed; it is "late". The release horizon of the
 lane is the time before which every event that is not late has been added
 to its banks.
 
