@@ -582,8 +582,8 @@ reports them as unannotated and takes each pin's load from the SDC's
 ===========================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column gives the figure of release run r12
-(commit ``b785620``), or says that the item was not analysed.
+items below. The last column gives the figure of release run r13
+(commit ``92422a9``), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -615,34 +615,38 @@ items below. The last column gives the figure of release run r12
      - Output load of 5 pF above the 16 mA pad's Liberty
        ``max_capacitance`` (2.10 pF slow, 4.21 pF typical)
      - Accepted inside the pad's delay tables, which extend to 15 pF
-     - worst output setup slack +2.328 ns (``spi_miso``, slow corner),
-       worst output hold +0.326 ns (``out_data[12]``, fast corner)
+     - worst output setup slack +2.243 ns (``out_data[14]``, slow
+       corner), worst output hold +0.320 ns (``out_frame``, fast corner),
+       functional mode
    * - 5
      - Cell count above the estimate of about 31,000 instances
      - 67,209 cells after the first area pass (r01), 68,382 cells and
        1.485 mm2 of standard cells at sign-off (r10). The core grew to
        2,872.8 um and the die to 3,600 um a side, from the planned
        2,640 um and about 3,360 um.
-     - 68,382 cells after synthesis, 84,023 instances routed with the pad
-       ring, 1.507 mm2 of standard cells (56.67% utilization)
+     - 68,382 cells after synthesis, 83,986 instances routed with the pad
+       ring and bond pads, 1.500 mm2 of standard cells (56.58%
+       utilization)
    * - 6
      - Sign-off items open at release: ``mutants`` (25 of 30 over all
        modules, bar 26; 18 of 20 in control logic, bar 14)
      - On the sign-off pending list, with each survivor's reading in the
        testbench notes
-     - ``SIGNOFF FAIL``: mutants 25 of 30 and the setup-slack record; not
+     - ``SIGNOFF FAIL``: mutants 25 of 30, every other check passes; not
        signed off
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
        TopMetal2 at the pad cells' outer edge. The strict antenna deck
        reports none.
-     - The pad cells end their pad metal on Metal3 to TopMetal1 4 um short
-       of a 3 um stub at their outer edge, and the bond pad joins the stub;
-       Metal2 carries the connection. Moving the bond pads 2.5 um into the
-       cells left 1,122 markers, and 3.0 um left the pad nets open to the
-       extractor. The mandatory rules are clean.
-     - both decks on the layout of commit 19f0878 (run r12 record)
+     - The pad cells end their pad metal in a 3 um stub at their outer
+       edge, and the bond pad joins the stub. The rule asks for pad metal
+       7 um into the cell, where the cell has its IOVSS bus on Metal3 to
+       TopMetal2, so no added shape can meet it without a short or a
+       spacing error. Moving the bond pads 2.5 um into the cells left 1,122
+       markers, and 3.0 um left the pad nets open to the extractor. The
+       mandatory rules are clean.
+     - both decks on the r13 layout (run r13 record)
    * - 8
      - Duty-cycle tolerance of the clocks not analysed
      - Timing is closed at 50% on every clock
@@ -661,7 +665,7 @@ items below. The last column gives the figure of release run r12
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - shift of all 8 chains passes (r12)
+     - shift of all 8 chains passes (r13)
    * - 12
      - The timing views model the functional mode only, without path
        exceptions that use ``-through`` or ``-to``

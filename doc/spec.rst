@@ -198,7 +198,11 @@ root that feeds the multiplexers, are added until the sys registers end
 no later than the core registers there, aiming at a lead of 0.15 ns in
 steps of the smallest delay cell (about 0.14 ns). The direct paths from core counters and
 read pointers into sys registers then need no hold buffers in ``shift`` and
-``capture``, and the functional ``clk_sys`` is not changed.
+``capture``, and the functional ``clk_sys`` is not changed. The TCK
+multiplexer takes the edge behind the same delay cells through a branch
+buffer of its own. The TAP's registers then stay near the mean arrival of
+``clk_scan`` at the tester pins, and the spine net keeps its two stripe
+loads, so that no repair buffer splits it.
 
 The tree is built to the two targets below, at the slow corner on the
 extracted final layout. Register skew is the latest minus the earliest
