@@ -249,13 +249,27 @@ minimum low times are listed below.
    * - ``rst_n``
      - 80 ns (4 ``clk_sys`` cycles), with ``clk_core`` and ``clk_sys``
        running
-     - The core and sys domains leave reset two edges of their own clock
-       after the pin rises. The core then zeroes all twelve banks in
-       1,028 core cycles, during which every lane refuses event words.
+     - The core and sys domains leave reset at the second edge of their
+       own clock after the pin rises. The core then zeroes all twelve
+       banks in 1,032 core cycles, during which every lane refuses event
+       words.
    * - ``jtag_trst_n``
      - 50 ns (1 TCK period), and ``jtag_tck`` may be stopped
      - The TAP leaves reset at the second rising edge of ``jtag_tck``
        after the pin rises, in Test-Logic-Reset with IDCODE selected.
+
+After ``rst_n`` rises, the lanes, the encoder port and the SPI target
+take their first transfer at the fourth rising edge of ``clk_sys``, and
+only after ``valid`` or ``spi_cs_n`` has been seen idle at the third. An
+event word whose first byte reaches the pins 10.385 us or more after
+``rst_n`` rises is the first one that can be accepted, and a word with
+any byte before 10.326 us is refused and counted in ``REFUSED``. The
+pulse processors can therefore be released with the chip and send from
+the start, or hold their first word back by about 10.4 us so that none is
+refused. After ``jtag_trst_n`` rises, the TAP takes ``jtag_tms`` first at
+the third rising edge of ``jtag_tck``. The interface specification
+(sections 3.1 to 3.4) gives every edge and the windows in which a clock
+edge near a reset or crossing may count either way.
 
 4.3 Order of resets
 -------------------

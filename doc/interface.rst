@@ -92,31 +92,137 @@ Reset             Minimum low time                  Effect
                                                     of the BIST result to 0.
 ================  ================================  ===============================================
 
-After ``rst_n`` rises:
-
-* Counting the first rising edge of ``clk_sys`` after ``rst_n`` rises as
-  edge 1, the sys reset synchronizer releases at edge 2, and the timestamp
-  counter (section 5) reads 0 at edge 4 and increments by one at every
-  later edge. The pulse processors and the encoder interface must
-  be reset from the same ``rst_n`` and follow the same rule, so that all
-  three share one time origin.
-* The core zeroes all twelve banks (1,024 core cycles after its
-  synchronized reset is released, plus 4 cycles of start-up). Until the
-  zero pass ends, every lane refuses event words (section 4).
-* Lane and encoder byte framing starts only after the ``valid`` input of
-  that port has been seen low for at least one sys cycle (section 4).
-
+Transfers at each port after each reset are given below, to the edge.
 A transfer that is in progress when a reset asserts is lost: a partly
 received event or encoder word is discarded without being counted, an
 SPI frame is abandoned (the host must raise ``spi_cs_n`` before its next
 frame), and a TAP shift is abandoned. No port accepts a transfer while the
-logic behind it is in reset: words that start before the zero pass ends
-are counted as refused once the counters are out of reset, and the first
-byte that may start a word is a valid byte in the sys cycle after
-``laneN_valid`` was low with the lane out of reset.
+logic behind it is in reset.
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and
 ``rst_n`` acts directly on every register of the core and sys domains.
+
+3.1 Counting edges
+------------------
+
+Edges after a reset are counted at the pins. Edge 1 of a clock is its
+first rising edge that comes 1 ns or more after the reset rises. A rising
+edge between 4 ns before and 1 ns after the reset rises may act as edge 1
+instead, and every later edge then counts one lower. A host that needs an
+exact count releases the reset with no edge of the clock inside that
+window.
+
+A level that passes from one clock to another through a synchronizer is
+seen first by some edge of the receiving clock. A receiving edge that comes
+later than the window below always sees the change, one that comes earlier
+never does, and one inside the window may or may not. The windows cover
+the clock insertion delays, the wire from the sending register and the
+setup and hold times of the receiving register at the slow and fast
+corners, rounded out to the half nanosecond.
+
+The windows of the reset releases and of the crossings that section 3.3
+uses are listed below.
+
+==========================  ==============================  ==========  ==================================
+Change                      Reference edge at the pins      Receiver    Window
+==========================  ==============================  ==========  ==================================
+``rst_n`` released          ``rst_n`` rising                clk_core,   4 ns before to 1 ns after
+                                                            clk_sys
+``jtag_trst_n`` released    ``jtag_trst_n`` rising          jtag_tck    4 ns before to 1 ns after
+BIST request set            rising edge of ``jtag_tck``     clk_core    2 ns before to the reference edge
+                            that sets it (section 3.3)
+Lane refusal set or ended   clk_core edge that sets or      clk_sys     the reference edge to 3.5 ns
+                            ends it (section 3.3)                       after
+==========================  ==============================  ==========  ==================================
+
+3.2 After ``rst_n``
+-------------------
+
+Counting the edges of each clock after ``rst_n`` rises as in section 3.1,
+the sys reset synchronizer releases at clk_sys edge 2 and the core reset
+synchronizer at clk_core edge 2. The sys registers first sample their
+inputs at clk_sys edge 3. The timestamp counter (section 5) reads 0 at
+clk_sys edge 4 and increments by one at every later edge. The pulse
+processors and the encoder interface must be reset from the same ``rst_n``
+and follow the same rule, so that all three share one time origin.
+
+The first transfer that each port takes after ``rst_n``, and the fate of
+one that starts one edge earlier, are listed below. A byte or level is
+"captured at edge n" when the rising edge n of ``clk_sys`` samples it at
+the pin.
+
+==========  =========================================  =============================================
+Port        First transfer taken                       Transfer one edge earlier
+==========  =========================================  =============================================
+Lane N      a word whose first valid byte is captured  valid high at edge 3: nothing is taken or
+            at edge 4, with valid low at edge 3. The   counted, not even as ``CUT``, until valid
+            word completes at edge 7 and is counted    has been low at one edge
+            in ``REFUSED``, since the zero pass is
+            still running (section 3.3)
+Encoder     a word whose bytes are captured at edges   valid high at edge 3: the word is lost and
+            4 to 7, with valid low at edge 3. It is    nothing is taken until valid has been low
+            taken as a sample with the stamp           at one edge
+            ``(3 - ENC_LATENCY) mod 2^20``, where
+            ``ENC_LATENCY`` is 0 after reset
+SPI         a frame whose ``spi_cs_n`` is captured     ``spi_cs_n`` low at edge 3: the frame is
+            high at edge 3 or later and low at the     ignored, ``spi_miso`` stays 0, a write
+            next edge, so at the earliest low at edge  leaves its register at the reset value,
+            4. Its write or read completes as in       and the next frame starts only after
+            section 9                                  ``spi_cs_n`` has been high at one edge
+TAP         not affected by ``rst_n``. A shift in      --
+            progress goes on.
+==========  =========================================  =============================================
+
+3.3 End of the zero pass
+------------------------
+
+The core zeroes all twelve banks after every ``rst_n`` and at the end of
+every BIST run (section 10), and every lane refuses event words from the
+start of the reset or run to the end of its zero pass. The refusal is set
+and cleared on edges of ``clk_core`` as listed below.
+
+===============  ============================================  ==========================================
+Cause            Refusal starts                                Refusal ends
+===============  ============================================  ==========================================
+``rst_n``        with the reset                                at clk_core edge 1,034 counted from
+                                                               ``rst_n`` rising (section 3.1), which is
+                                                               1,032 core cycles after the core reset
+                                                               synchronizer releases
+BIST run         at clk_core edge 3 counted from the rising    at clk_core edge 13,347 of the same count
+                 edge of ``jtag_tck`` that leaves Update-DR
+                 of BIST_RUN with 1, the first clk_core edge
+                 at or after it being edge 1
+===============  ============================================  ==========================================
+
+Each lane sees the refusal through a two-stage synchronizer on
+``clk_sys``. Let ``S`` be the first clk_sys edge that sees the end of the
+refusal: the first clk_sys edge after the clk_core edge that ends it, or
+the one after that when the first lies inside the window of section 3.1.
+A byte captured at edge ``S`` or earlier carries the refusal, and a byte
+captured at edge ``S + 1`` or later does not. An event word is refused
+when any of its four bytes carries the refusal, and is otherwise taken as
+section 4.2 states. At the full rate, with one byte at every edge, the
+word completed at edge ``S + 3`` is the last one refused and the word
+completed at edge ``S + 4`` the first one accepted. The start of a
+refusal after a BIST run is seen in the same way: with ``S0`` the first
+clk_sys edge that sees it, every byte captured at edge ``S0 + 1`` or later
+carries it.
+
+With the nominal clocks, clk_core edge 1,034 comes 10.326 us to 10.341 us
+after ``rst_n`` rises. A word with any byte captured before 10.326 us is
+therefore refused, and a word whose first byte is captured 10.385 us or
+more after ``rst_n`` rises is accepted unless its FIFO is full. The
+framing rules of the table in section 3.2 still apply.
+
+3.4 After ``jtag_trst_n``
+-------------------------
+
+Counting the edges of ``jtag_tck`` after ``jtag_trst_n`` rises as in
+section 3.1, the TCK reset synchronizer releases at edge 2. The TAP stays
+in Test-Logic-Reset at edges 1 and 2 whatever ``jtag_tms`` is, and takes
+``jtag_tms`` first at edge 3. A TMS sequence that starts at edge 3 is
+therefore followed from Test-Logic-Reset. ``jtag_trst_n`` has no effect
+on the lanes, the encoder port or the SPI target.
 
 4 Event and encoder input
 =========================
@@ -149,7 +255,9 @@ cycles). Encoder words must be at least 16 sys cycles apart.
 A complete event word is accepted and counted in ``ACCEPT`` unless:
 
 * the core is zeroing the banks after a reset or a BIST run, or a BIST run
-  is active: the word is refused and counted in ``REFUSED``;
+  is active: the word is refused and counted in ``REFUSED``. A word is
+  refused when any of its four bytes is captured while the refusal holds,
+  and section 3.3 gives the edges at which it starts and ends;
 * the lane's clock-crossing FIFO (8 words) is full: the word is dropped,
   counted in ``OVERFLOW``, and ``STATUS.overflow`` of the lane is set.
 

@@ -794,12 +794,18 @@ of TCK, and ``jtag_tdo`` is launched on the rising edge (section 5.8).
 ---------------
 
 March C- has 10 operations a word (w0, then r0 w1, r1 w0, r0 w1 and r1 w0,
-then r0). With two backgrounds and one operation a cycle, a run takes
-2 x 10 x 1,024 = 20,480 core cycles. The zero pass adds 1,024 cycles, the
-two-cycle holds of the memory enables around each of the two changes of
-the BIST enable add 8, and the request and acknowledge synchronizers add a
-few. A run thus takes about 21,520 core cycles, below the 30,000 of the
-interface specification (section 10). The run is started and read through
+then r0) in six elements. The engine runs an element in 1,025 steps, each
+reading one word on port A and writing the word read in the step before
+on port B, so the reads and writes of an element overlap and one idle
+cycle follows it. With two backgrounds that gives 12 x 1,026 = 12,312
+core cycles. The zero pass is one more element (1,026 cycles), and the
+two-cycle holds of the memory enables before and after the run and the
+two-cycle settling at its end add 6. From the core edge that starts it to
+the edge that ends the lanes' refusal, a run takes 13,344 core cycles.
+The request synchronizer adds two, so the refusal ends at the 13,347th
+core edge after the TCK edge that sets the request (interface
+specification, section 3.3), well below the 30,000 cycles of section 10
+of that document. The run is started and read through
 the TAP on the final netlist.
 
 10 Clock-domain crossings
