@@ -169,6 +169,16 @@ With the table come ``line_gate``, ``line_closed``, ``line_open_t`` and
 ``line_close_t``: the stamps of the samples that started and ended the
 line. The accumulator drops every share of an event outside them.
 
+The table has three entries, and ``xrf_rotation`` indexes it with
+two-bit registers (the bank being assigned, the bank retired next, and
+``sweep_bank``). Each is reset or reloaded to 0 or 1 and advanced only
+from 2 to 0 and otherwise by one, so none of them reaches 3. A read of
+entry 3 would return unknown bits, which the equivalence proof takes as a
+don't-care. Immediate assertions in ``xrf_rotation`` check the three
+indices at every clock edge out of reset, so every RTL simulation shows
+the range. Synthesis leaves them out, and the netlist with them is byte
+for byte the one without.
+
 The sweep of a retiring pixel is driven by ``xrf_rotation`` with one
 command every second cycle: ``sweep_valid``, ``sweep_lane[1:0]``,
 ``sweep_bank[1:0]``, ``sweep_bin[9:0]``, plus ``sweep_start`` (with the

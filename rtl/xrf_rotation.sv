@@ -463,4 +463,20 @@ module xrf_rotation
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Bank index range
+  // -------------------------------------------------------------------------
+
+  // The bank tables have three entries behind two-bit indices. Each index is
+  // reset or reloaded to 0 or 1 and advanced only by next_bank, so it never
+  // reaches 3. These assertions show that in every simulation of the RTL, and
+  // synthesis leaves them out.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (assign_bank != 2'd3);
+      assert (retire_bank != 2'd3);
+      assert (sweep_bank != 2'd3);
+    end
+  end
+
 endmodule
