@@ -115,7 +115,8 @@ window.
 A level that passes from one clock to another through a synchronizer is
 seen first by some edge of the receiving clock. A receiving edge that comes
 later than the window below always sees the change, one that comes earlier
-never does, and one inside the window may or may not. The windows cover
+never does, and one inside the window, its limits included, may or may
+not. The windows cover
 the clock insertion delays, the wire from the sending register and the
 setup and hold times of the receiving register at the slow and fast
 corners, rounded out to the half nanosecond.
@@ -191,7 +192,7 @@ Cause            Refusal starts                                Refusal ends
 BIST run         at clk_core edge 3 counted from the rising    at clk_core edge 13,347 of the same count
                  edge of ``jtag_tck`` that leaves Update-DR
                  of BIST_RUN with 1, the first clk_core edge
-                 at or after it being edge 1
+                 after it being edge 1 (section 3.1)
 ===============  ============================================  ==========================================
 
 Each lane sees the refusal through a two-stage synchronizer on
@@ -205,8 +206,8 @@ section 4.2 states. At the full rate, with one byte at every edge, the
 word completed at edge ``S + 3`` is the last one refused and the word
 completed at edge ``S + 4`` the first one accepted. The start of a
 refusal after a BIST run is seen in the same way: with ``S0`` the first
-clk_sys edge that sees it, every byte captured at edge ``S0 + 1`` or later
-carries it.
+clk_sys edge that sees it, a byte captured at edge ``S0`` or earlier does
+not carry it, and every byte captured at edge ``S0 + 1`` or later does.
 
 With the nominal clocks, clk_core edge 1,034 comes 10.326 us to 10.341 us
 after ``rst_n`` rises. A word with any byte captured before 10.326 us is
