@@ -147,6 +147,10 @@ module xrf_tb;
 
     // Asynchronous sys phase, never on a core edge
     sys_phase_ns = 0.3 + 0.1 * real'(random.range(0, 46)) + (random.chance(50) ? 5.0 : 0.0);
+
+    core_period_ps = 2 * longint'(core_period_ns * 500.0);
+    core_first_ps  = 1000 + core_period_ps / 2;
+    sys_first_ps   = 1000 + longint'(sys_phase_ns * 1000.0);
   end
 
   initial begin
@@ -224,11 +228,185 @@ module xrf_tb;
   endfunction
 
   // ===========================================================================
+  // Refusal edges
+  // ===========================================================================
+
+  // Edge times in ps, from the clock generators
+  localparam longint SYS_PERIOD_PS = 20000;
+  localparam longint TCK_PERIOD_PS = 50000;
+  localparam longint NEVER         = -(longint'(1) << 40);
+  localparam longint ZERO_EDGE     = 1034;
+  localparam longint BIST_START    = 3;
+  localparam longint BIST_END      = 13347;
+
+  longint core_first_ps;
+  longint core_period_ps;
+  longint sys_first_ps;
+  longint release_ps;
+
+  // Sys edges that carry a refusal, numbered as sys_edges counts them. A byte
+  // at first_max to last_min surely carries it, and one outside first_min to
+  // last_max surely does not.
+  typedef struct {
+    longint first_min;
+    longint first_max;
+    longint last_min;
+    longint last_max;
+  } refusal_t;
+
+  refusal_t refusals [$];
+  refusal_t bist_refusal;
+
+  // The simulator scales $realtime to whole ns inside an expression of a
+  // task or function, so the value is copied first
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint core_edge_from(longint t);
+    if (t <= core_first_ps) begin
+      return core_first_ps;
+    end
+    return core_first_ps + ((t - core_first_ps + core_period_ps - 1) / core_period_ps) * core_period_ps;
+  endfunction
+
+  function automatic longint sys_edge_from(longint t);
+    if (t <= sys_first_ps) begin
+      return sys_first_ps;
+    end
+    return sys_first_ps + ((t - sys_first_ps + SYS_PERIOD_PS - 1) / SYS_PERIOD_PS) * SYS_PERIOD_PS;
+  endfunction
+
+  // Edge 1 is the first clk_sys edge after rst_n rises
+  function automatic longint sys_edge_number(longint t);
+    return (t - sys_edge_from(release_ps + 1)) / SYS_PERIOD_PS + 1;
+  endfunction
+
+  // The first clk_sys edge at or after a clk_core edge sees its change, or
+  // the next one when the first comes within 3.5 ns
+  function automatic void widen(longint core_edge, inout longint first, inout longint last);
+    longint seen;
+    longint number;
+    seen   = sys_edge_from(core_edge);
+    number = sys_edge_number(seen);
+    if (number < first) begin
+      first = number;
+    end
+    if (seen - core_edge <= 3500) begin
+      number++;
+    end
+    if (number > last) begin
+      last = number;
+    end
+  endfunction
+
+  function automatic longint window_distance(longint t, longint low, longint high);
+    if (t < low) begin
+      return low - t;
+    end
+    if (t > high) begin
+      return t - high;
+    end
+    return 0;
+  endfunction
+
+  // Distance of a release time from the rst_n windows of both clocks
+  function automatic longint release_margin(longint t);
+    longint margin;
+    margin = longint'(1) << 40;
+    for (longint core = core_edge_from(t - 20000); core <= t + 20000; core += core_period_ps) begin
+      longint distance;
+      distance = window_distance(t, core - 1000, core + 4000);
+      if (distance < margin) begin
+        margin = distance;
+      end
+    end
+    for (longint sys = sys_edge_from(t - 40000); sys <= t + 40000; sys += SYS_PERIOD_PS) begin
+      longint distance;
+      distance = window_distance(t, sys - 1000, sys + 4000);
+      if (distance < margin) begin
+        margin = distance;
+      end
+    end
+    return margin;
+  endfunction
+
+  // Refusal from rst_n to the end of the zero pass at core edge 1,034. A
+  // clk_core edge from 4 ns before to 1 ns after the release may act as edge 1.
+  function automatic void refusal_after_reset();
+    refusal_t refusal;
+    longint   first_edge;
+    longint   sys_near;
+    refusal.first_min = NEVER;
+    refusal.first_max = NEVER;
+    refusal.last_min  = longint'(1) << 40;
+    refusal.last_max  = NEVER;
+    first_edge = core_edge_from(release_ps + 1000);
+    widen(first_edge + (ZERO_EDGE - 1) * core_period_ps, refusal.last_min, refusal.last_max);
+    if (first_edge - core_period_ps >= release_ps - 4000) begin
+      widen(first_edge + (ZERO_EDGE - 2) * core_period_ps, refusal.last_min, refusal.last_max);
+    end
+    sys_near = sys_edge_from(release_ps - 4000);
+    if (sys_near <= release_ps + 1000) begin
+      fail($sformatf("bench: rst_n released %0d ps from a clk_sys edge, inside the window of edge 1", sys_near - release_ps));
+    end
+    refusals.delete();
+    refusals.push_back(refusal);
+    if ($test$plusargs("trace")) begin
+      note($sformatf("rst_n released: core edge %0d at %0d ps, last refused sys edge %0d to %0d", ZERO_EDGE,
+                     first_edge + (ZERO_EDGE - 1) * core_period_ps, refusal.last_min, refusal.last_max));
+    end
+  endfunction
+
+  // Refusal of a BIST run requested at a TCK edge. A clk_core edge from 2 ns
+  // before the TCK edge up to it may or may not count as edge 1.
+  function automatic refusal_t refusal_of_bist(longint request_ps);
+    refusal_t refusal;
+    longint   early;
+    longint   late;
+    refusal.first_min = longint'(1) << 40;
+    refusal.first_max = NEVER;
+    refusal.last_min  = longint'(1) << 40;
+    refusal.last_max  = NEVER;
+    early = core_edge_from(request_ps - 2000);
+    late  = core_edge_from(request_ps + 1);
+    widen(early + (BIST_START - 1) * core_period_ps, refusal.first_min, refusal.first_max);
+    widen(late + (BIST_START - 1) * core_period_ps, refusal.first_min, refusal.first_max);
+    widen(early + (BIST_END - 1) * core_period_ps, refusal.last_min, refusal.last_max);
+    widen(late + (BIST_END - 1) * core_period_ps, refusal.last_min, refusal.last_max);
+    refusal.first_min++;
+    refusal.first_max++;
+    return refusal;
+  endfunction
+
+  function automatic bit refusal_exact(refusal_t refusal);
+    return refusal.first_min == refusal.first_max && refusal.last_min == refusal.last_max;
+  endfunction
+
+  // Fate of a word whose four bytes are captured from a given sys edge on
+  function automatic word_fate_e refusal_fate(longint first_edge);
+    bit open;
+    open = 1'b0;
+    foreach (refusals[i]) begin
+      if (first_edge + 3 >= refusals[i].first_max && first_edge <= refusals[i].last_min) begin
+        return WORD_REFUSED;
+      end
+      if (first_edge + 3 >= refusals[i].first_min && first_edge <= refusals[i].last_max) begin
+        open = 1'b1;
+      end
+    end
+    return open ? WORD_UNSURE : WORD_ACCEPT;
+  endfunction
+
+  // ===========================================================================
   // Pulse-processor models
   // ===========================================================================
 
   typedef enum int {GEN_OFF, GEN_FULL, GEN_RANDOM, GEN_BURST, GEN_FREE} generator_e;
 
+  // A word with start_edge set sends its first byte at that sys edge
   typedef struct {
     int         energy;
     int         latency;
@@ -236,15 +414,10 @@ module xrf_tb;
     longint     stamp;
     int         gap_before;
     int         cut_after;
+    longint     start_edge;
   } word_plan_t;
 
-  // No word completes near the end of the zero pass after a reset, whose
-  // exact cycle depends on the synchronizers.
-  localparam longint ZERO_PASS_LOW  = 480;
-  localparam longint ZERO_PASS_HIGH = 560;
-
   word_plan_t  lane_queue [LANES][$];
-  bit          lane_early [LANES];
   word_plan_t  lane_word [LANES];
   bit          lane_busy [LANES];
   int          lane_position [LANES];
@@ -264,6 +437,10 @@ module xrf_tb;
   int          lane_free_phase [LANES];
   logic [7:0]  lane_data_next [LANES];
   logic        lane_valid_next [LANES];
+  bit          lane_blocked [LANES];
+  bit          lane_ignored [LANES];
+  word_fate_e  lane_word_fate [LANES];
+  int          lane_open_words [LANES][$];
 
   // Figures
   int          accepted_count [LANES];
@@ -277,6 +454,7 @@ module xrf_tb;
     plan.fixed_stamp = 1'b0;
     plan.stamp       = 0;
     plan.cut_after   = 0;
+    plan.start_edge  = 0;
     case (lane_mode[lane])
       GEN_FULL: begin
         plan.gap_before = 0;
@@ -302,6 +480,9 @@ module xrf_tb;
       return;
     end
     model.add_word(lane, energy, stamp, arrival, fate, lane_retired_below[lane]);
+    if (fate == WORD_UNSURE && lane_word_fate[lane] == WORD_UNSURE) begin
+      lane_open_words[lane].push_back(model.words.size() - 1);
+    end
     if (fate == WORD_ACCEPT) begin
       if (accepted_count[lane] == 0) begin
         accepted_first_ns[lane] = $realtime;
@@ -314,8 +495,17 @@ module xrf_tb;
     end
   endfunction
 
-  // One sys edge of a lane: choose the byte that the next edge captures
+  // One sys edge of a lane: choose the byte that the next edge captures.
+  // After rst_n a lane takes nothing until valid has been low at edge 3 or
+  // later, so words sent before that are not logged at all.
   function automatic void lane_step(int lane);
+    lane_choose(lane);
+    if (!lane_valid_next[lane] && sys_edges + 1 >= 3) begin
+      lane_blocked[lane] = 1'b0;
+    end
+  endfunction
+
+  function automatic void lane_choose(int lane);
     lane_valid_next[lane] = 1'b0;
     lane_data_next[lane]  = 8'h00;
 
@@ -328,7 +518,7 @@ module xrf_tb;
       return;
     end
 
-    if (in_reset && !lane_early[lane]) begin
+    if (in_reset) begin
       return;
     end
 
@@ -355,10 +545,24 @@ module xrf_tb;
 
     if (lane_position[lane] == 0) begin
       longint stamp;
-      if (!in_reset && ts_now + 4 >= ZERO_PASS_LOW && ts_now + 4 <= ZERO_PASS_HIGH) begin
+      longint first_edge;
+      first_edge = sys_edges + 1;
+      if (lane_word[lane].start_edge != 0) begin
+        if (first_edge < lane_word[lane].start_edge) begin
+          return;
+        end
+        if (first_edge > lane_word[lane].start_edge) begin
+          fail($sformatf("bench: lane %0d word planned for sys edge %0d starts at edge %0d", lane,
+                         lane_word[lane].start_edge, first_edge));
+        end
+      end
+      lane_word_fate[lane] = refusal_fate(first_edge);
+      lane_ignored[lane]   = lane_blocked[lane];
+
+      // Random traffic waits out an edge whose outcome the windows leave open
+      if (lane_word_fate[lane] == WORD_UNSURE && lane_word[lane].start_edge == 0 && !lane_ignored[lane]) begin
         return;
       end
-      lane_early[lane]   = 1'b0;
       lane_arrival[lane] = ts_now + 4;
       stamp = lane_word[lane].fixed_stamp ? lane_word[lane].stamp : lane_arrival[lane] - lane_word[lane].latency;
       lane_word[lane].stamp = stamp;
@@ -366,7 +570,9 @@ module xrf_tb;
     end
 
     if (lane_word[lane].cut_after != 0 && lane_position[lane] == lane_word[lane].cut_after) begin
-      lane_log(lane, WORD_CUT, 0, 0, ts_now + 1);
+      if (!lane_ignored[lane]) begin
+        lane_log(lane, WORD_CUT, 0, 0, ts_now + 1);
+      end
       lane_busy[lane] = 1'b0;
       return;
     end
@@ -374,8 +580,10 @@ module xrf_tb;
     lane_valid_next[lane] = 1'b1;
     lane_data_next[lane]  = lane_bits[lane][31 - 8 * lane_position[lane] -: 8];
     if (lane_position[lane] == 3) begin
-      lane_log(lane, (lane_arrival[lane] < ZERO_PASS_LOW && lane_fate[lane] == WORD_ACCEPT) ? WORD_REFUSED : lane_fate[lane],
-               lane_word[lane].energy, lane_word[lane].stamp, lane_arrival[lane]);
+      if (!lane_ignored[lane]) begin
+        lane_log(lane, (lane_word_fate[lane] == WORD_ACCEPT) ? lane_fate[lane] : lane_word_fate[lane],
+                 lane_word[lane].energy, lane_word[lane].stamp, lane_arrival[lane]);
+      end
       lane_busy[lane] = 1'b0;
     end else begin
       lane_position[lane]++;
@@ -572,6 +780,15 @@ module xrf_tb;
 
   bit spi_in_read;
   bit spi_busy;
+  bit spi_timed;
+
+  // Frames that must start at a set sys edge keep other frames off the port
+  task automatic spi_hold();
+    spi_timed = 1'b1;
+    while (spi_busy) begin
+      sys_wait(1);
+    end
+  endtask
 
   task automatic spi_transfer(int bits, logic [47:0] frame, bit read, output logic [31:0] read_data);
     read_data = '0;
@@ -801,12 +1018,28 @@ module xrf_tb;
     status = value[13:0];
   endtask
 
-  task automatic bist_request(output logic captured_request);
+  // The edge that leaves Update-DR comes six TCK edges after the
+  // instruction. When a run is expected and a window of the refusal would
+  // leave its edges open, one idle cycle moves it by 50 ns, which puts core
+  // edges 3 and 13,347 on the other clk_core edge of the clk_sys period.
+  task automatic bist_request(output logic captured_request, input bit runs);
     logic [3:0]  captured;
     logic [31:0] value;
+    bit          unused;
     tap_instruction(IR_BIST_RUN, captured);
+    if (runs && !refusal_exact(refusal_of_bist(now_ps() + 6 * TCK_PERIOD_PS))) begin
+      tap_step(1'b0, 1'b0, unused);
+    end
     tap_shift(1'b0, 1, 32'h1, value);
     captured_request = value[0];
+    if (runs) begin
+      bist_refusal = refusal_of_bist(now_ps());
+      refusals.push_back(bist_refusal);
+      if ($test$plusargs("trace")) begin
+        note($sformatf("BIST requested: refused sys edges %0d..%0d to %0d..%0d", bist_refusal.first_min,
+                       bist_refusal.first_max, bist_refusal.last_min, bist_refusal.last_max));
+      end
+    end
   endtask
 
   task automatic bist_wait_done(int limit_us, output logic [13:0] status);
@@ -967,11 +1200,15 @@ module xrf_tb;
 
   // SPI output idle check
   int spi_cs_high_cycles;
+  bit spi_ignored_frame;
 
   always @(posedge clk_sys) begin
     spi_cs_high_cycles = spi_cs_n ? spi_cs_high_cycles + 1 : 0;
     if (checks_armed && !in_reset && spi_cs_high_cycles > 8 && spi_miso !== 1'b0) begin
       fail($sformatf("spi_miso is %b between frames", spi_miso));
+    end
+    if (checks_armed && !in_reset && spi_ignored_frame && spi_miso !== 1'b0) begin
+      fail($sformatf("spi_miso is %b in a frame that started with spi_cs_n low at sys edge 3", spi_miso));
     end
   end
 
@@ -995,7 +1232,13 @@ module xrf_tb;
   endtask
 
   task automatic chip_reset_release(bit checked);
-    rst_n = 1'b1;
+    rst_n      = 1'b1;
+    release_ps = now_ps();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_blocked[lane] = 1'b1;
+      lane_open_words[lane].delete();
+    end
+    refusal_after_reset();
     config_defaults();
     open_segment(checked);
     records_in_segment.push_back(0);
@@ -1051,7 +1294,6 @@ module xrf_tb;
       lane_retired_below[lane] = 0;
       lane_fixed_energy[lane] = -1;
       lane_busy[lane]         = 1'b0;
-      lane_early[lane]        = 1'b0;
       lane_free_phase[lane]   = 0;
       accepted_count[lane]    = 0;
       lane_sent[lane]         = 0;
@@ -1201,7 +1443,7 @@ module xrf_tb;
       wait (checks_armed);
       forever begin
         wait_us(5.0);
-        if (!in_reset) begin
+        if (!in_reset && !spi_timed) begin
           spi_read(ADDR_STATUS, status);
           if (status != previous) begin
             note($sformatf("STATUS 0x%08h, stage x %0d", status, stage_x(ts_now)));
@@ -1243,6 +1485,56 @@ module xrf_tb;
     read_status(status);
     if ((status & mask) != value) begin
       fail($sformatf("%s: STATUS 0x%08h, masked 0x%08h expected 0x%08h", what, status, status & mask, value));
+    end
+  endtask
+
+  // Words at set sys edges
+  function automatic word_plan_t edge_word(int energy, longint first_edge);
+    word_plan_t plan;
+    plan            = fixed_word(energy, 0, 0);
+    plan.latency    = random.range(4, 24);
+    plan.start_edge = first_edge;
+    return plan;
+  endfunction
+
+  // Full-rate words on a lane, one of them completing at a given sys edge
+  function automatic void queue_stream(int lane, longint complete, int earlier, int later);
+    for (int i = -earlier; i <= later; i++) begin
+      lane_queue[lane].push_back(edge_word(spectrum[lane].energy(random), complete - 3 + 4 * i));
+    end
+  endfunction
+
+  // A word with a byte at an edge that a window leaves open counts as
+  // accepted or refused, whichever the counters show, and the model then
+  // follows that outcome. One such word per lane can be settled.
+  function automatic void settle_open_words(snapshot_t counts);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int taken;
+      if (lane_open_words[lane].size() == 0) begin
+        continue;
+      end
+      taken = counts.values[lane][CNT_ACCEPT] - model.counter(lane, CNT_ACCEPT, NEVER, counts.count);
+      if (lane_open_words[lane].size() != 1 || taken < 0 || taken > 1) begin
+        fail($sformatf("lane %0d ACCEPT %0d with %0d words of open outcome", lane, counts.values[lane][CNT_ACCEPT],
+                       lane_open_words[lane].size()));
+      end else begin
+        model.words[lane_open_words[lane][0]].fate = (taken != 0) ? WORD_ACCEPT : WORD_REFUSED;
+        note($sformatf("lane %0d word of open outcome %s", lane, (taken != 0) ? "accepted" : "refused"));
+      end
+      lane_open_words[lane].delete();
+    end
+  endfunction
+
+  task automatic expect_boundary(snapshot_t counts, string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int accepted;
+      int refused;
+      accepted = model.counter(lane, CNT_ACCEPT, NEVER, counts.count);
+      refused  = model.counter(lane, CNT_REFUSED, NEVER, counts.count);
+      if (counts.values[lane][CNT_ACCEPT] != accepted || counts.values[lane][CNT_REFUSED] != refused) begin
+        fail($sformatf("%s: lane %0d ACCEPT %0d REFUSED %0d, expected %0d and %0d", what, lane,
+                       counts.values[lane][CNT_ACCEPT], counts.values[lane][CNT_REFUSED], accepted, refused));
+      end
     end
   endtask
 
@@ -1645,25 +1937,32 @@ module xrf_tb;
     tap_instruction(IR_IDCODE, captured);
     tap_check_idcode("IDCODE instruction");
 
-    // First run, with lane words refused while it runs
-    bist_request(request);
+    // First run, with lane words refused while it runs. At its end lanes 1,
+    // 3, 2 and 0 complete words at sys edges S + 2 to S + 5 at the full rate.
+    bist_request(request, 1'b1);
     if (request !== 1'b0) begin
       fail("BIST_RUN captured a request before the first run");
     end
     wait_us(20.0);
     check_status_bits(1 << STATUS_BIST, 1 << STATUS_BIST, "STATUS.bist during the run");
-    lane_fate[0] = WORD_REFUSED;
     lane_set(0, GEN_RANDOM, 4, 8, 200, 400);
     wait_us(60.0);
     lanes_stop();
-    lane_fate[0] = WORD_ACCEPT;
+    queue_stream(1, bist_refusal.last_min + 2, 1, 1);
+    queue_stream(3, bist_refusal.last_min + 3, 1, 1);
+    queue_stream(2, bist_refusal.last_min + 4, 1, 1);
+    queue_stream(0, bist_refusal.last_min + 5, 1, 1);
     bist_wait_done(400, status);
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "first BIST run");
+    wait_lanes_idle();
     wait_us(12.0);
     snapshot(exact, exact, counts);
+    settle_open_words(counts);
+    expect_boundary(counts, $sformatf("end of the refusal of a BIST run, S = %0d to %0d", bist_refusal.last_min,
+                                      bist_refusal.last_max));
 
     // Second run gives a fresh result
-    bist_request(request);
+    bist_request(request, 1'b1);
     bist_status(status);
     if (status[0] !== 1'b0) begin
       fail("BIST_STATUS.done not cleared by the Update-DR of BIST_RUN");
@@ -1681,7 +1980,7 @@ module xrf_tb;
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "TAP result kept over rst_n");
 
     // rst_n during a run ends it, and the request must be seen low again
-    bist_request(request);
+    bist_request(request, 1'b1);
     wait_us(40.0);
     chip_reset(4, 1'b1);
     wait_zero_pass();
@@ -1708,7 +2007,7 @@ module xrf_tb;
         while (stage_x(ts_now) < 300) begin
           sys_wait(10);
         end
-        bist_request(request);
+        bist_request(request, 1'b0);
         wait_us(2.0);
         bist_status(status);
         if (status[0] !== 1'b1 || status[1] !== 1'b1) begin
@@ -1742,6 +2041,7 @@ module xrf_tb;
     plan.stamp       = 0;
     plan.gap_before  = gap;
     plan.cut_after   = cut;
+    plan.start_edge  = 0;
     return plan;
   endfunction
 
@@ -1874,13 +2174,273 @@ module xrf_tb;
     sys_wait(8);
   endtask
 
+  // Section 3.2: a lane word from sys edge 4 is refused, a lane whose valid
+  // is high at edge 3 counts nothing until valid has been low, an SPI frame
+  // with spi_cs_n first low at edge 4 is taken, and an encoder word at edges
+  // 4 to 7 becomes the sample stamped 3. The encoder then stops after four
+  // samples, so an event stamped 3 is bracketed and one stamped 2 is OLD.
+  task automatic first_cycle_transfers();
+    snapshot_t   counts;
+    logic [31:0] unused;
+    longint      last_latch;
+
+    lanes_stop();
+    spi_hold();
+    @(posedge clk_sys);
+    #7.0;
+    chip_reset_assert();
+    repeat (4) @(posedge clk_sys);
+    #7.0;
+    chip_reset_release(1'b1);
+    lane_queue[0].push_back(edge_word(3500, 4));
+    lane_queue[1].push_back(edge_word(3510, 3));
+    lane_queue[1].push_back(edge_word(3520, 8));
+    enc_next_latch = 3 - longint'(enc_transfer);
+    last_latch     = enc_next_latch + 3 * enc_interval;
+    fork
+      begin
+        sys_wait(2);
+        spi_transfer(40, {8'h00, 1'b0, 7'(ADDR_PIXELS), 32'h123}, 1'b0, unused);
+      end
+      begin
+        while (ts_now < last_latch) begin
+          sys_wait(1);
+        end
+        enc_enable = 1'b0;
+      end
+    join
+    spi_timed = 1'b0;
+    expect_register(ADDR_PIXELS, 32'h123, "PIXELS written in a frame with spi_cs_n low first at sys edge 4 after rst_n");
+    cfg_pixels = 32'h123;
+
+    // After the zero pass
+    while (sys_edges < refusals[0].last_max + 8) begin
+      sys_wait(1);
+    end
+    queue_stamped(2, 2000, 3);
+    queue_stamped(2, 2004, 2);
+    for (int i = 0; i < 4; i++) begin
+      lane_queue[0].push_back(fixed_word(3600 + i, 2, 0));
+    end
+    for (int i = 0; i < 2; i++) begin
+      lane_queue[1].push_back(fixed_word(3700 + i, 2, 0));
+    end
+    wait_lanes_idle();
+    sys_wait(40);
+    enc_next_latch = ts_now + 2;
+    enc_enable     = 1'b1;
+    sys_wait(120);
+    snapshot_all(counts);
+
+    if (counts.values[0][CNT_REFUSED] != 1 || counts.values[0][CNT_ACCEPT] != 4 || counts.values[0][CNT_CUT] != 0) begin
+      fail($sformatf("lane 0 word from sys edge 4 after rst_n: REFUSED %0d ACCEPT %0d CUT %0d, expected 1, 4 and 0",
+                     counts.values[0][CNT_REFUSED], counts.values[0][CNT_ACCEPT], counts.values[0][CNT_CUT]));
+    end
+    if (counts.values[1][CNT_REFUSED] != 1 || counts.values[1][CNT_ACCEPT] != 2 || counts.values[1][CNT_CUT] != 0) begin
+      fail($sformatf("lane 1 valid high at sys edge 3 after rst_n: REFUSED %0d ACCEPT %0d CUT %0d, expected 1, 2 and 0",
+                     counts.values[1][CNT_REFUSED], counts.values[1][CNT_ACCEPT], counts.values[1][CNT_CUT]));
+    end
+    if (counts.values[2][CNT_OLD] != 1) begin
+      fail($sformatf("encoder word at sys edges 4 to 7 after rst_n: OLD %0d for events stamped 2 and 3, expected 1",
+                     counts.values[2][CNT_OLD]));
+    end
+  endtask
+
+  // Section 3.2: a frame with spi_cs_n already low at sys edge 3 is ignored
+  task automatic ignored_first_frame();
+    logic [31:0] unused;
+    spi_hold();
+    chip_reset(4, 1'b1);
+    sys_wait(1);
+    spi_ignored_frame = 1'b1;
+    spi_transfer(40, {8'h00, 1'b0, 7'(ADDR_PIXELS), 32'h77}, 1'b0, unused);
+    spi_ignored_frame = 1'b0;
+    spi_timed         = 1'b0;
+    expect_register(ADDR_PIXELS, 16, "PIXELS after a write with spi_cs_n low at sys edge 3 after rst_n");
+  endtask
+
+  // jtag_trst_n released 20 ns after a rising edge of jtag_tck, and TMS
+  // presented from TCK edge 1, which the TAP must ignore with edge 2
+  task automatic tap_release_with(bit tms_first, bit tms_second);
+    bit unused;
+    @(posedge jtag_tck);
+    #5.0;
+    jtag_trst_n = 1'b0;
+    @(posedge jtag_tck);
+    #20.0;
+    jtag_trst_n = 1'b1;
+    tap_state   = TAP_RESET;
+    tap_step(tms_first, 1'b0, unused);
+    tap_state = TAP_RESET;
+    tap_step(tms_second, 1'b0, unused);
+    tap_state = TAP_RESET;
+  endtask
+
+  // Section 3.4: a TAP that takes TMS from edge 1 or 2 ends the sequence
+  // 0, 0, 1, 0 in Capture-DR instead of Run-Test/Idle and never shifts the
+  // IR. One that takes it from edge 1, or only from edge 4, misses Shift-DR
+  // in the sequence 0, 1, 0. Two releases are needed, because TMS 1 in
+  // Test-Logic-Reset changes nothing, so no single sequence tells a start at
+  // edge 3 from both a start at edge 2 and one at edge 4.
+  task automatic tap_first_edges();
+    logic [31:0] value;
+    bit          unused;
+
+    tap_release_with(1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1'b1, 4, 32'(IR_IDCODE), value);
+    if (value[3:0] != 4'b0001) begin
+      fail($sformatf("TMS 0, 0, 1, 0 from TCK edge 1 after jtag_trst_n: IR capture read %b, expected 0001", value[3:0]));
+    end
+    tap_reset();
+
+    tap_release_with(1'b0, 1'b1);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1'b0, 32, 32'h0, value);
+    if (value != TAP_IDCODE) begin
+      fail($sformatf("TMS 0, 1, 0 from TCK edge 1 after jtag_trst_n: IDCODE read 0x%08h, expected 0x%08h", value,
+                     TAP_IDCODE));
+    end
+    tap_reset();
+  endtask
+
+  // Release offsets after a clk_sys edge, clear of the rst_n windows of both
+  // clocks: a pair one clk_core period apart, which puts core edge 1,034 on
+  // each clk_core edge of the clk_sys period, and two more
+  function automatic void choose_offsets(ref longint offsets [$]);
+    localparam longint STEP = 50;
+    longint reference;
+    longint pair;
+    longint pair_margin;
+    longint centre [2];
+    longint centre_margin [2];
+    longint low [2];
+    longint high [2];
+    int     pair_class;
+    int     wide;
+
+    reference   = sys_first_ps + 100 * SYS_PERIOD_PS;
+    pair        = 0;
+    pair_margin = 0;
+    for (int c = 0; c < 2; c++) begin
+      centre[c]        = 0;
+      centre_margin[c] = 0;
+      low[c]           = SYS_PERIOD_PS;
+      high[c]          = 0;
+    end
+    for (longint offset = 0; offset < SYS_PERIOD_PS; offset += STEP) begin
+      longint margin;
+      int     c;
+      margin = release_margin(reference + offset);
+      c      = int'(((core_edge_from(reference + offset + 1000) - core_first_ps) / core_period_ps) % 2);
+      if (margin > 0) begin
+        low[c]  = (offset < low[c]) ? offset : low[c];
+        high[c] = (offset > high[c]) ? offset : high[c];
+        if (margin > centre_margin[c]) begin
+          centre_margin[c] = margin;
+          centre[c]        = offset;
+        end
+      end
+      if (offset + core_period_ps < SYS_PERIOD_PS) begin
+        longint second;
+        second = release_margin(reference + offset + core_period_ps);
+        if (margin > pair_margin && second > pair_margin) begin
+          pair_margin = (margin < second) ? margin : second;
+          pair        = offset;
+        end
+      end
+    end
+    if (pair_margin == 0) begin
+      fail("bench: no pair of rst_n releases one clk_core period apart clears the windows");
+    end
+
+    offsets.delete();
+    offsets.push_back(pair);
+    offsets.push_back(pair + core_period_ps);
+    pair_class = int'(((core_edge_from(reference + pair + 1000) - core_first_ps) / core_period_ps) % 2);
+    if (window_distance(centre[pair_class], pair - 500, pair + 500) > 0 &&
+        window_distance(centre[1 - pair_class], pair + core_period_ps - 500, pair + core_period_ps + 500) > 0) begin
+      offsets.push_back(centre[0]);
+      offsets.push_back(centre[1]);
+    end else begin
+      wide = (high[0] - low[0] >= high[1] - low[1]) ? 0 : 1;
+      offsets.push_back(low[wide] + ((high[wide] - low[wide]) / 4) / STEP * STEP);
+      offsets.push_back(low[wide] + ((3 * (high[wide] - low[wide])) / 4) / STEP * STEP);
+    end
+  endfunction
+
+  // Section 3.3 at the full rate: each lane sends four words back to back,
+  // lane L completing one at sys edge S + 2 + ((L + turn) mod 4), so words
+  // complete at S - 6 to S + 9. The chip scans with its reset configuration,
+  // and a flush before centre 0 records pixel 0 alone.
+  task automatic boundary_reset(longint offset, int turn, ref int exact_runs);
+    snapshot_t counts;
+    int        base;
+    longint    seen;
+    longint    last_refused;
+    string     what;
+
+    base = records.size();
+    stage_place(-240);
+    spi_hold();
+    @(posedge clk_sys);
+    #7.0;
+    chip_reset_assert();
+    repeat (5) @(posedge clk_sys);
+    #(real'(offset) / 1000.0);
+    chip_reset_release(1'b1);
+
+    last_refused = refusals[0].last_min;
+    seen = sys_edge_from(core_edge_from(release_ps + 1000) + (ZERO_EDGE - 1) * core_period_ps);
+    what = $sformatf("rst_n %0.2f ns after a clk_sys edge, core edge %0d %0.1f ns before clk_sys edge %0d",
+                     real'(offset) / 1000.0, ZERO_EDGE,
+                     real'(seen - core_edge_from(release_ps + 1000) - (ZERO_EDGE - 1) * core_period_ps) / 1000.0,
+                     sys_edge_number(seen));
+    if (refusals[0].last_max == last_refused) begin
+      what = {what, $sformatf(", S = %0d", last_refused)};
+      exact_runs++;
+    end else begin
+      what = {what, $sformatf(", S = %0d or %0d", last_refused, refusals[0].last_max)};
+    end
+    note(what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_stream(lane, last_refused + 2 + longint'((lane + turn) % 4), 2, 1);
+    end
+
+    sys_wait(2);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    spi_timed = 1'b0;
+    stage_speed(1, 4);
+    wait_lanes_idle();
+    sys_wait(100);
+    control_write(1'b1, 1'b1, 1'b0, 1'b0);
+    stage_speed(0, 1);
+    wait_records(base + 1, 200);
+    snapshot_all(counts);
+    settle_open_words(counts);
+    expect_boundary(counts, what);
+    check_corrected(counts);
+  endtask
+
+  task automatic boundary_sweep();
+    longint offsets [$];
+    int     exact_runs;
+    lanes_stop();
+    encoder_start(40, 4);
+    choose_offsets(offsets);
+    exact_runs = 0;
+    foreach (offsets[i]) begin
+      boundary_reset(offsets[i], i, exact_runs);
+    end
+    if (exact_runs == 0) begin
+      fail("bench: no rst_n release of the sweep gives an exact end of the refusal");
+    end
+  endtask
+
   task automatic test_resets();
     snapshot_t   counts;
-    logic [31:0] value;
-    int          number;
-    bit          unused;
     bit          exact [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
-    bit          loose [LANES] = '{1'b0, 1'b1, 1'b1, 1'b1};
 
     bring_up();
     tap_reset();
@@ -1954,53 +2514,13 @@ module xrf_tb;
       expect_reset_values("registers after rst_n in the configuration copy");
     end
 
-    // Accesses in the first cycle after each reset
-    @(posedge clk_sys);
-    #7.0;
-    chip_reset_assert();
-    repeat (3) @(posedge clk_sys);
-    lane_queue[0].push_back(fixed_word(3500, 0, 0));
-    lane_early[0] = 1'b1;
-    @(posedge clk_sys);
-    #7.0;
-    chip_reset_release(1'b1);
-    lane_fate[0] = WORD_UNSURE;
-    fork
-      begin
-        logic [31:0] unused_data;
-        spi_transfer(40, {8'h00, 1'b0, 7'(ADDR_PIXELS), 32'h123}, 1'b0, unused_data);
-      end
-      begin
-        @(negedge lane_valid[0]);
-        lane_fate[0] = WORD_ACCEPT;
-      end
-    join
-    spi_read(ADDR_PIXELS, number);
-    if (number != 16 && number != 32'h123) begin
-      fail($sformatf("SPI write in the first cycle after rst_n left PIXELS 0x%08h", number));
-    end
-    wait_us(12.0);
-    for (int i = 0; i < 4; i++) begin
-      lane_queue[0].push_back(fixed_word(3600 + i, 2, 0));
-    end
-    wait_lanes_idle();
-    tck_running = 1'b0;
-    #60.0;
-    jtag_trst_n = 1'b0;
-    jtag_tms    = 1'b0;
-    #50.0;
-    jtag_trst_n = 1'b1;
-    tap_state   = TAP_RESET;
-    tck_running = 1'b1;
-    repeat (3) tap_step(1'b0, 1'b0, unused);
-    tap_check_idcode("TMS sequence in the first TCK cycle after jtag_trst_n");
-    wait_us(2.0);
-    snapshot(loose, exact, counts);
-    if (counts.values[0][CNT_ACCEPT] != 4 || counts.values[0][CNT_CUT] != 0 || counts.values[0][CNT_REFUSED] > 1) begin
-      fail($sformatf("lane 0 after a word in the first cycle: ACCEPT %0d CUT %0d REFUSED %0d, expected 4, 0, 0 or 1",
-                     counts.values[0][CNT_ACCEPT], counts.values[0][CNT_CUT], counts.values[0][CNT_REFUSED]));
-    end
-    check_corrected(counts);
+    // Transfers in the first cycles after each reset
+    first_cycle_transfers();
+    ignored_first_frame();
+    tap_first_edges();
+
+    // End of the zero pass at release points across one clk_sys period
+    boundary_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2016,7 +2536,7 @@ module xrf_tb;
     snapshot_t   counts;
 
     tap_reset();
-    bist_request(request);
+    bist_request(request, 1'b1);
     bist_wait_done(400, status);
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "BIST run before the empty map");
     chip_reset(4, 1'b1);
