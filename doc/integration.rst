@@ -596,8 +596,8 @@ reports them as unannotated and takes each pin's load from the SDC's
 ===========================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column gives the figure of release run r13
-(commit ``92422a9``), or says that the item was not analysed.
+items below. The last column gives the figure of release run r14
+(commit ``5a213c1``), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -642,12 +642,12 @@ items below. The last column gives the figure of release run r13
        ring and bond pads, 1.500 mm2 of standard cells (56.58%
        utilization)
    * - 6
-     - Sign-off items open at release: ``mutants`` (25 of 30 over all
-       modules, bar 26; 18 of 20 in control logic, bar 14)
-     - On the sign-off pending list, with each survivor's reading in the
-       testbench notes
-     - ``SIGNOFF FAIL``: mutants 25 of 30, every other check passes; not
-       signed off
+     - Sign-off items open at release: none. Four mutants of the
+       all-modules draw and one of the control draw survive, within both
+       bars.
+     - Each survivor is read in the testbench notes as equivalent or as
+       changing only what the interface specification leaves free
+     - ``SIGNOFF PASS``, 30 checks; mutants 26 of 30 and 19 of 20
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
@@ -660,7 +660,8 @@ items below. The last column gives the figure of release run r13
        spacing error. Moving the bond pads 2.5 um into the cells left 1,122
        markers, and 3.0 um left the pad nets open to the extractor. The
        mandatory rules are clean.
-     - both decks on the r13 layout (run r13 record)
+     - both decks on the r13 layout, whose DEF r14 repeats (run r13
+       record)
    * - 8
      - Duty-cycle tolerance of the clocks not analysed
      - Timing is closed at 50% on every clock
@@ -679,7 +680,7 @@ items below. The last column gives the figure of release run r13
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - shift of all 8 chains passes (r13)
+     - shift of all 8 chains passes (r14)
    * - 12
      - The timing views model the functional mode only, without path
        exceptions that use ``-through`` or ``-to``

@@ -116,10 +116,10 @@ A level that passes from one clock to another through a synchronizer is
 seen first by some edge of the receiving clock. A receiving edge that comes
 later than the window below always sees the change, one that comes earlier
 never does, and one inside the window, its limits included, may or may
-not. The windows cover
-the clock insertion delays, the wire from the sending register and the
-setup and hold times of the receiving register at the slow and fast
-corners, rounded out to the half nanosecond.
+not. The windows cover the clock insertion delays, the delay from the
+reset pin or the sending register, and the recovery, removal, setup and
+hold times of the receiving register at the slow and fast corners, and
+are widened beyond them to whole or half nanoseconds.
 
 The windows of the reset releases and of the crossings that section 3.3
 uses are listed below.

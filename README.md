@@ -13,49 +13,50 @@ a 100 MHz core clock, twelve SRAMs and a 96-pad ring.
 
 ![Routed layout](runs/xrf_chip_route.png)
 
-The final chip of release run r13: four lane rows of three banks with their
+The final chip of release run r14: four lane rows of three banks with their
 logic channels below each row, the north strip with SPI, TAP, BIST and
 encoder port, the core ring and strap mesh, and the pad ring with its bond
 pads.
 
-**Release 1.1 is commit `92422a9`, built and judged by run r13.**
-**It is not signed off.** Sign-off ended `SIGNOFF FAIL xrf_chip: 29 passed;
-failed: mutants`. Every own check passes, the clock report included. The
-mutant bar is missed by one, after three attempts, and the survivors are
-listed under "What is closed and what is open" below and in
-`runs/r13_release.rst`. Release 1.0 (`b785620`, run r12) is superseded.
+**Release 1.2 is commit `5a213c1`, built and judged by run r14.**
+**It is signed off:** sign-off ended `SIGNOFF PASS xrf_chip: 30 passed`,
+every own check passes, and `signoff/pending` is empty
+(`runs/r14_release.rst`). The layout is byte for byte the one of release
+1.1 (`92422a9`, run r13, superseded); the release adds exact reset-boundary
+checks to the testbench, which met the mutant bar, and the reset edges to
+the interface specification.
 
 ## Targets and results
 
-Every figure below comes from run r13: `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` on a fresh clone of `92422a9` with an
+Every figure below comes from run r14: `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a fresh clone of `5a213c1` with an
 empty build folder, which built the chip, ran the `signoff` command to its
-verdict and then every own check (record `runs/r13_release.rst`). Figures of
+verdict and then every own check (record `runs/r14_release.rst`). Figures of
 other runs are marked.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode | 100 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 84 of 84 items; worst +1.405 ns (func and bist, slow); shift +5.723, capture +9.365 | r13 |
-| Hold, every mode | 50 ps | met in every mode and corner; worst +0.122 ns (fast corner) | r13 |
-| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver; the kit's full rule set (run apart on the r13 layout, 83 minutes) adds only 1,056 markers of the recommended rule Pad.fR inside the kit's pad cells, where the bond pads join them (open, no fix possible from the top cell) | r13 |
-| LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout | r13 |
-| Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items | r13 |
-| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | constrained and met, port registers within 1.2 ns of the mean arrival (sign-off `sdc` 40 of 40, `constrained`, `clocks` 32 of 32, `slack`) | r13 |
-| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times 127.9 mW (functional, above shift): VDD 0.88%, VSS 1.31%; sign-off `ir` 0.69% at the 83.6 mW workload | r13 |
-| Utilization | 56%, square core | 56.58% of a 2,872.8 um square core (cells 1.500 mm2, macros 3.170 mm2) | r13 |
-| Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die (sign-off `goals`) | r13 |
-| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 83,986 instances in the routed database with the clock tree, repair and hold buffers, the pad ring and the bond pads (the estimate was low by a factor of 2.2, design specification, section 13) | r13 |
-| Signal layers | Metal1 to Metal5 | every signal and clock net on Metal2 to Metal5; the 78 TopMetal2 pins are the bond pads (own check `signal-layers`) | r13 |
-| Hold buffers | under 8% of cell area | 1,837 hold buffers, 1.12% of the standard-cell area (own check) | r13 |
-| Clock skew | `clk_core` and `clk_sys` register skew at most 0.30 ns at the slow corner; SRAM lead 0.60 to 1.10 ns (design specification, section 2.4) | `clk_core` 0.243 ns (0.127 ns fast), `clk_sys` 0.114 ns; SRAM leads 0.939 to 1.064 ns (own check `clock-report`; r10: 0.576 ns and 0.84 to 1.73 ns; r12: 0.426 ns) | r13 |
-| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist (own check) | r13 |
-| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles, all 12 pass (final netlist, own check) | r13 |
-| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r13 |
-| Event rate | at most 8 cycles an event | 8.0 cycles (bench) | r13 |
-| Coverage | 90% of lines and branches | lines 98.2%, branches 95.2% | r13 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 and 18 of 20 (open) | r13 |
-| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r13 |
-| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit finds 0 markers on the r13 layout (50 minutes; also 0 on the r10 and `19f0878` layouts) | r13, deck apart |
+| Setup, every mode | 100 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 84 of 84 items. Worst setup-type item at the slow corner: func and bist +1.405 ns (register setup into an SRAM's write data), shift +1.574 ns (output setup, `scan_en` to `out_data[0]`), capture +8.824 ns (recovery, `rst_n` to a TAP register) | r14 |
+| Hold, every mode | 50 ps | met in every mode and corner; worst +0.122 ns (fast corner) | r14 |
+| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver; the kit's full rule set (run apart on the r13 layout, whose DEF r14 repeats byte for byte, 83 minutes) adds only 1,056 markers of the recommended rule Pad.fR inside the kit's pad cells, where the bond pads join them (open, no fix possible from the top cell) | r14 |
+| LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout | r14 |
+| Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items | r14 |
+| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | constrained and met, port registers within 1.2 ns of the mean arrival (sign-off `sdc` 40 of 40, `constrained`, `clocks` 32 of 32, `slack`) | r14 |
+| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times 127.9 mW (functional, above shift): VDD 0.88%, VSS 1.31%; sign-off `ir` 0.69% at the 83.6 mW workload | r14 |
+| Utilization | 56%, square core | 56.58% of a 2,872.8 um square core (cells 1.500 mm2, macros 3.170 mm2) | r14 |
+| Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die (sign-off `goals`) | r14 |
+| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 83,986 instances in the routed database with the clock tree, repair and hold buffers, the pad ring and the bond pads (the estimate was low by a factor of 2.2, design specification, section 13) | r14 |
+| Signal layers | Metal1 to Metal5 | every signal and clock net on Metal2 to Metal5; the 78 TopMetal2 pins are the bond pads (own check `signal-layers`) | r14 |
+| Hold buffers | under 8% of cell area | 1,837 hold buffers, 1.12% of the standard-cell area (own check) | r14 |
+| Clock skew | `clk_core` and `clk_sys` register skew at most 0.30 ns at the slow corner; SRAM lead 0.60 to 1.10 ns (design specification, section 2.4) | `clk_core` 0.243 ns (0.127 ns fast), `clk_sys` 0.114 ns; SRAM leads 0.939 to 1.064 ns (own check `clock-report`; r10: 0.576 ns and 0.84 to 1.73 ns; r12: 0.426 ns) | r14 |
+| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist (own check) | r14 |
+| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles, all 12 pass (final netlist, own check) | r14 |
+| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r14 |
+| Event rate | at most 8 cycles an event | 8.0 cycles (bench) | r14 |
+| Coverage | 90% of lines and branches | lines 98.2%, branches 95.3% | r14 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 19 of 20 | r14 |
+| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r14 |
+| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit finds 0 markers on the r13 layout, the same DEF as r14 (50 minutes; also 0 on the r10 and `19f0878` layouts) | r14; deck apart on r13 |
 
 The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
@@ -63,8 +64,9 @@ The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
 Closed: the specification, unit interfaces and design review; the protocol
 models; the RTL of every unit at full size; the chip testbench and its
-reference model; constraints for all four modes, with every exception
-counted and given its reason (design specification, section 11);
+reference model, with exact checks at every reset boundary (interface
+specification, section 3); constraints for all four modes, with every
+exception counted and given its reason (design specification, section 11);
 synthesis; floorplan, pad ring, power grid with every supply pad joined,
 scan, the designed clock trunk and its skew target (section 2.4), routing,
 the two-round ECO, fill, seal ring and GDS; the hand-off views and
@@ -72,29 +74,15 @@ integration notes; gate-level simulation from random starts; equivalence
 of the final netlist with the synthesized one and with the RTL; setup and
 hold in every mode and corner; slew, load and fanout; port budgets and
 port-register skew; crossings; DRC with density; LVS of the final layout;
-static IR drop; the die-area goal; the sign-off record; and the own checks
-of scan shift, BIST from the TAP, four-state reset, hold share, TopMetal2
-spacing, IR drop at the power margin, signal layers, floorplan and chain
-balance, and the clock report against its targets (all in r13). The
-strict antenna deck finds no marker on the r13 layout.
+static IR drop; coverage; the mutant bars; the die-area goal; the sign-off
+record; and the own checks of scan shift, BIST from the TAP, four-state
+reset, hold share, TopMetal2 spacing, IR drop at the power margin, signal
+layers, floorplan and chain balance, and the clock report against its
+targets (all in r14). The strict antenna deck finds no marker on the
+layout.
 
-Open:
+Open, outside the sign-off checks:
 
-- Mutants: 25 of 30 caught over all modules against a bar of 26 (18 of 20
-  in control logic, bar 14). Three attempts on the bar have been made; the
-  last added the stop and queue-order parts of the bench, which catch the
-  two survivors that had not been worked out, but both lie in the
-  control-logic draw. The five left are read in `tb/README.rst` as
-  equivalent or not visible at the pins: a bank-ownership term that
-  changes no decision, an add operand taken while the add stage is empty,
-  a time compare in lane 0 that only matters for a late event whose share
-  becomes a correction either way, the core reset released one cycle early
-  (visible only at some phases of `clk_sys`, and at no time that the
-  interface specification fixes), and a lost reset of a register that is
-  loaded at the edge from which its value counts. The mutant runs simulate a flattened
-  netlist without internal names, so no bench assertion on an internal
-  signal can answer them. Listed in `signoff/pending`; this row is the
-  only reason the chip is not signed off.
 - The kit's recommended rule Pad.fR: 1,056 markers inside the kit's pad
   cells, where they meet the bond pads (sign-off leaves them out as inside
   the kit's cells). The rule asks for pad metal 7 um into the pad cell,
@@ -102,6 +90,21 @@ Open:
   the top cell can meet it without a short or a spacing error
   (`runs/r13_release.rst`). Bond-pad overlaps of 2.5 and 3.0 um failed
   before r12.
+- Four mutants of the all-modules draw and one of the control draw survive,
+  within both bars. Each is read in `tb/README.rst`: a bank-ownership term
+  that changes no decision, an add operand taken while the add stage is
+  empty, a time compare in lane 0 that only moves a late event's share
+  between its record and a correction (5 core cycles over the twelve
+  runs, inside the crossings' uncertainty), a lost reset of a register
+  that is loaded at the edge from which its value counts, and a condition
+  that resets counters already at their reset values.
+
+Worst setup fell from +1.848 ns (r12) to +1.405 ns (r13, repeated in r14)
+by a change of worst path: the register-to-SRAM write-data path of lane 1
+lost 1.21 ns in its data path (one drive size smaller at its register and
+one inverter after the post-tree repair, and 17 to 44 fF more wire
+capacitance on three long nets), while its clock terms moved together.
+The figures are in `runs/r14_release.rst`.
 
 Weaknesses found and listed, with no failing check behind them:
 
@@ -112,8 +115,13 @@ Weaknesses found and listed, with no failing check behind them:
   window is full leaves after the held oldest and is late. The interface
   specification (section 7.1) now states this order; no directed test
   covers the case.
-- An x read of the bank tables past their end in `xrf_rotation`, which the
-  equivalence proof takes as a don't-care.
+- The read of the rotation's bank tables past their end, which the
+  equivalence proof takes as a don't-care, is shown unreachable only by
+  immediate assertions in RTL simulation and by reading the index logic;
+  no formal proof covers it.
+- The reset-boundary windows of the interface specification (section 3.1)
+  come from the r13 extraction at the slow and fast corners; the typical
+  corner and a changed layout are covered only by the margin they add.
 - The equivalence fault case ends with no answer rather than a
   difference.
 - The bench keeps clear of OLD outcomes near a sample.
@@ -121,10 +129,11 @@ Weaknesses found and listed, with no failing check behind them:
   edge, so the tester must keep that time (integration notes, section 7.2).
 - Hold-buffer counts move with small changes of the layout: 1,077 to
   1,880 over the trial layouts of r11 and a bond-pad trial, and 1,837 in
-  r13, against the limit of about 10,500 that 8% of the cell area allows.
-- The trunk's taps are padded on the placement estimate. The r13 layout
-  meets the skew target with 0.057 ns to spare; a repair buffer on a trunk
-  net, as in r12, moves whole stripes, and only the clock report shows it.
+  r13 and r14, against the limit of about 10,500 that 8% of the cell area
+  allows.
+- The trunk's taps are padded on the placement estimate. The layout meets
+  the skew target with 0.057 ns to spare; a repair buffer on a trunk net,
+  as in r12, moves whole stripes, and only the clock report shows it.
 
 ## Building
 
