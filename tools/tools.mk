@@ -20,3 +20,6 @@ sim_cmd       = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
 
 # Equivalence: job file
 equiv_cmd     = $(EQUIV_TOOL) --config $(1)
+
+# Differing registers of two netlists: work folder, golden, candidate, output
+eco_diff_cmd  = THREADS=$(THREADS) tools/eco_diff.sh
