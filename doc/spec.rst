@@ -699,6 +699,65 @@ grid. The macros block Metal1 to Metal4, so over them only Metal5
 and east columns or the bank gaps. The retire stream runs east along each
 channel to the east column.
 
+7.5 Spare cells
+---------------
+
+Spare cells are placed with the logic so that a fault found after the
+masks are made can be fixed in metal alone. The mix follows the gates
+that such a fix most often needs: an inverted or added condition, a
+changed decode, a corrected constant or a missing register stage. The
+final netlist of release 1.2 holds about 16,100 inverters, 13,300
+``a22oi`` (the accumulator and sweep multiplexers), 5,700 ``o21ai``, 4,600
+``nand2``, 4,300 ``xor2`` and ``xnor2``, 2,300 ``nor2``, 1,700 ``a21oi``
+and 13,400 scan flip-flops. Each cluster therefore holds the cells below.
+
+====================  =====  ===========================================================
+Cell                  Count  Use in a fix
+====================  =====  ===========================================================
+``sg13g2_inv_1``      2      inversion, and a second inverter for a two-net AND
+``sg13g2_nand2_1``    2      AND and OR terms, with the inverters
+``sg13g2_nor2_1``     1      OR and inverted AND terms
+``sg13g2_a21oi_1``    1      clearing or setting a signal under a condition
+``sg13g2_o21ai_1``    1      an OR term into an enable
+``sg13g2_a22oi_1``    1      a two-way select in the design's most frequent form
+``sg13g2_xor2_1``     1      flipping a bit under a condition, compares, counters
+``sg13g2_mux2_1``     1      a select with a separate control
+``sg13g2_sdfrbpq_1``  1      in every second cluster: a register stage or a state bit
+``sg13g2_tielo``      3      each ties up to 8 spare inputs low (Liberty's fanout limit)
+``sg13g2_tiehi``      1      output open, a constant one for a fix
+====================  =====  ===========================================================
+
+Clusters are placed by region, named after the units whose registers
+they serve: each lane (capture, reorder, interpolator and accumulator),
+the rotation and output units, and the north units (SPI, TAP, BIST,
+encoder port and the reset synchronizers). After the chains are stitched,
+k-means places 8 clusters on the global placement of each region's
+registers, and further clusters go to the register farthest from any
+cluster until every register lies within 420 um (Manhattan) of one.
+Legalization spreads each cluster over the free sites around its centre.
+The spare inputs are tied low and the outputs are left open. The gates
+and tie cells are dont-touch, so that no repair sizes, moves or removes
+them. The flip-flops are not, because the tree builder stops on a
+dont-touch register, and no repair acts on a register without loads.
+
+The table below gives the spares of the release 1.3 layout (run r15), as
+the spare table of the hand-off lists them.
+
+================  ========  =====  ===================================================
+Region            Clusters  Cells  Largest distance from a register to a spare gate
+================  ========  =====  ===================================================
+lane0             14        210    354 um
+lane1             16        240    407 um
+lane2             18        270    411 um
+lane3             21        316    401 um
+rotation_output   18        270    390 um
+north             11        164    360 um
+================  ========  =====  ===================================================
+
+The 1,470 spare cells are 1.71% of the 85,919 logic instances and take
+15,560 um2, 0.19% of the core. The metal-only fix procedure and its spare
+table are described in the integration notes (section 9).
+
 8 Power
 =======
 
@@ -778,6 +837,12 @@ chain correct in shift at 25 MHz.
   clock. Chain length and balance are counted in shift stages.
 * No chain ends on the first stage of a synchronizer. The scan-out load
   on that register would cut the settling time before the second stage.
+
+The spare flip-flops (section 7.5) are not scanned. Their inputs are tied
+low and their outputs are open, so they hold no state of the function, and
+every functional register remains on a chain. A spare flip-flop that a
+metal fix takes into use stays off the chains, since joining a chain would
+change the chain lengths and the test patterns of the released chip.
 
 The chains and their lengths are listed in the scan chain definition, a
 file of the hand-off. A shift simulation of every chain is run on the

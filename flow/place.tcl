@@ -26,6 +26,12 @@ source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+
+source [file join $flow_dir spares.tcl]
+
+# ===========================================================================
 # Repair and legalization
 # ===========================================================================
 

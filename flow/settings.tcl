@@ -174,6 +174,32 @@ set route_adjustments {
 set antenna_cell        sg13g2_antennanp
 set antenna_margin     15
 
+# Spare cells: regions by register name, with the clusters that k-means
+# places in each before more are added to bring every register within reach
+set spare_regions {
+    lane0            {u_core.u_lane0.*}                                   8
+    lane1            {u_core.u_lane1.*}                                   8
+    lane2            {u_core.u_lane2.*}                                   8
+    lane3            {u_core.u_lane3.*}                                   8
+    rotation_output  {u_core.u_rotation.* u_core.u_output.*}             8
+    north            {u_core.u_spi.* u_core.u_tap.* u_core.u_bist.*
+                      u_core.u_encoder.* u_core.u_rst_*}                  8
+}
+set spare_gates {
+    sg13g2_inv_1     2
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_a22oi_1   1
+    sg13g2_xor2_1    1
+    sg13g2_mux2_1    1
+}
+set spare_reach         420.0
+set spare_flop          sg13g2_sdfrbpq_1
+set spare_flop_every    2
+set spare_tie_fanout    8
+
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Cells with no logic, left out of the netlists that the stages write

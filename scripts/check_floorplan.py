@@ -235,7 +235,14 @@ def main():
         if chain["scan_in"] != f"lane{i // 2}_data[{i % 2}]" or chain["scan_out"] != f"out_data[{i}]":
             failures.append(f"chain {i} runs from {chain['scan_in']} to {chain['scan_out']}")
     stitched = [cell.replace("\\", "") for chain in chains for cell in chain["cells"]]
-    scan_flops = {n.replace("\\", "") for n, c in design["components"].items() if c[0].startswith("sg13g2_sdfrbp")}
+
+    # Spare flip-flops are tied off and stay out of the chains
+    scan_flops = {n.replace("\\", "") for n, c in design["components"].items()
+                  if c[0].startswith("sg13g2_sdfrbp") and not n.startswith("spare_")}
+    spare_flops = {n for n, c in design["components"].items()
+                   if c[0].startswith("sg13g2_sdfrbp") and n.startswith("spare_")}
+    if spare_flops & {cell.replace("\\", "") for chain in chains for cell in chain["cells"]}:
+        failures.append("a spare flip-flop stands in a chain")
     plain_flops = [n for n, c in design["components"].items() if re.match(r"sg13g2_dfrbp", c[0])]
     if plain_flops:
         failures.append(f"{len(plain_flops)} flip-flops without scan, such as {plain_flops[0]}")
@@ -245,7 +252,7 @@ def main():
     if missing:
         failures.append(f"{len(missing)} scan flip-flops in no chain, such as {sorted(missing)[0]}")
     print(f"chains {len(chains)}, shift stages {min(stages) if stages else 0} to {max(stages) if stages else 0}, "
-          f"{len(stitched)} flip-flops")
+          f"{len(stitched)} flip-flops, {len(spare_flops)} spare flip-flops outside them")
 
     # Routing layers
     top_index = LAYER_ORDER.index(TOP_SIGNAL_LAYER)

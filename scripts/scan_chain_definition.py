@@ -10,6 +10,7 @@ from pathlib import Path
 
 CHAIN_COUNT = 8
 SCAN_CLOCK_PORT = "clk_core"
+SPARE_PREFIX = "spare_"
 
 INSTANCE = re.compile(r"^ (\w+) +(\\\S+ |\S+) *\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^(){}\s]*)\s*\)")
@@ -318,7 +319,11 @@ def main():
     held = {mode: {test_mode_pad: values["test_mode"], scan_en_pad: values["scan_en"]}
             for mode, values in (("shift", shift), ("capture", capture))}
 
-    scan_flops = [name for name, cell in netlist.cells.items() if cell.startswith("sg13g2_sdfrbp")]
+    # Spare flip-flops stay out of the chains with their inputs tied
+    scan_flops = [name for name, cell in netlist.cells.items()
+                  if cell.startswith("sg13g2_sdfrbp") and not name.startswith(SPARE_PREFIX)]
+    spare_flops = [name for name, cell in netlist.cells.items()
+                   if cell.startswith("sg13g2_sdfrbp") and name.startswith(SPARE_PREFIX)]
     for name in scan_flops:
         enable = netlist.pin(name, "SCE")
         if netlist.value(enable, held["shift"]) != 1 or netlist.value(enable, held["capture"]) != 0:
@@ -362,6 +367,10 @@ def main():
         chains.append((index, scan_in, scan_out, stages, members))
 
     on_chains = sum(1 for *_, members in chains for member in members if member["kind"] == "flop")
+    chained_spares = [member["name"] for *_, members in chains for member in members
+                      if member["name"].startswith(SPARE_PREFIX)]
+    if chained_spares:
+        fail(f"spare flip-flop {chained_spares[0]} stands in a chain")
     if on_chains != len(scan_flops):
         fail(f"{len(scan_flops)} scan cells in the netlist, {on_chains} on the chains")
     lengths = [stages for _, _, _, stages, _ in chains]
@@ -405,7 +414,8 @@ def main():
     total_flops = sum(1 for *_, members in chains for member in members if member["kind"] == "flop")
     total_latches = sum(len(members) for *_, members in chains) - total_flops
     print(f"PASS: {CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} stages, "
-          f"{total_flops} scan cells and {total_latches} lockup latches, as stitched")
+          f"{total_flops} scan cells and {total_latches} lockup latches, as stitched; "
+          f"{len(spare_flops)} spare flip-flops outside the chains")
 
 
 if __name__ == "__main__":
