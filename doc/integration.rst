@@ -97,7 +97,7 @@ VDD and VSS pads also feed the core's power ring (design specification,
 section 8.1). The sign-off power analysis of run r10 gave 77.6 mW of core
 power over the testbench's sustained workload, about 65 mA from VDD or
 13 mA a VDD pad, with a static drop of 0.63%. The current drawn from IOVDD by the output pads has not
-been analysed (section 9).
+been analysed (section 10).
 
 2 Board load, drive and port timing
 ===================================
@@ -210,7 +210,7 @@ check between launch and capture on the same edge.
 Every clock is constrained with a duty cycle of 50%. The registers of the
 core and sys domains take the rising edge alone, and the TAP's update
 registers take the falling edge of ``jtag_tck``. No tolerance on the duty
-cycle has been analysed (section 9). Until it is, the board holds each
+cycle has been analysed (section 10). Until it is, the board holds each
 clock close to 50%, with the fast edges of section 2.2.
 
 ``clk_core`` and ``clk_sys`` run at their nominal frequencies, whose ratio
@@ -230,7 +230,7 @@ both resets low at power-up, the TAP's BIST request starts at 0 and the
 core serves the first request after power-up. ``test_mode`` and
 ``scan_en`` are held low from power-up by a connection to VSS or by a
 driver that is low from power-up. No order between VDD and IOVDD has
-been specified or analysed (section 9).
+been specified or analysed (section 10).
 
 4.2 Reset lengths
 -----------------
@@ -577,6 +577,9 @@ are listed below.
    * - ``xrf_chip_tap_instructions.csv``
      - instruction codes, IDCODE fields and the bits of every data
        register
+   * - ``xrf_chip_spares.csv``
+     - every spare cell with its cell, centre, region, state and cluster
+       (section 9.1)
    * - ``xrf_chip.sha256``
      - checksums of the files above
 
@@ -592,8 +595,94 @@ left out, as in sign-off's extraction, so a timer that reads the SPEF
 reports them as unannotated and takes each pin's load from the SDC's
 ``set_load``.
 
-9 Deviations and open items
-===========================
+9 Metal-only fixes
+==================
+
+A fault found after the masks are made is fixed on the spare cells, so
+that only metal and via masks change. The released chip holds 1,470 spare
+cells in 98 clusters among the registers of each unit (design
+specification, section 7.5). Their inputs are tied low, their outputs are
+open, and they are on no scan chain.
+
+9.1 Spare table
+---------------
+
+The spare table of the hand-off is the input of every fix. It is written
+by ``scripts/spare_table.py`` from the final DEF and checked with every
+sign-off run (``make spare-table``). Its columns are listed below.
+
+=========  ================================================================
+Column     Content
+=========  ================================================================
+instance   instance name, ``spare_<region>_<cluster>_<cell>_<index>``
+cell       library cell
+x_um       cell centre, um from the die's lower left corner
+y_um       cell centre
+region     lane0 to lane3, rotation_output or north
+state      ``free`` (inputs tied, output open), ``tie`` (a tie-low that
+           ties spare inputs) or ``used`` (taken by a fix)
+cluster    cluster number within the region
+=========  ================================================================
+
+9.2 Making a fix
+----------------
+
+The released RTL, testbench and scripts stay as they are, so that
+``make`` rebuilds the released database. A fix consists of the items
+below, and ``make signoff`` builds and judges it after the chip.
+
+1. The RTL and testbench changes, as patches in ``eco/`` that ``make``
+   applies to a copy in ``build/eco/src``. The patched testbench must be
+   seen to fail on the released RTL once.
+2. Synthesis of the patched copy with the chip's synthesis script.
+3. The list of registers whose next state differs between that netlist
+   and the released one, from an equivalence proof that pairs registers
+   by name and gives a counterexample for each
+   (``tools/eco_diff.sh``).
+4. ``scripts/eco_patch.py``, which corrects each listed register input on
+   spare cells. Both netlists are simulated on random patterns and on
+   patterns around each counterexample, and the patch uses the smallest
+   of these forms: a rewire to an existing net, an inverter, an XOR of the
+   old input with an existing net that equals the difference, or an AND of
+   two existing nets that clears, sets or flips the old value. It takes
+   the nearest free spares from the table and writes the connection
+   commands. A difference that needs more than two existing nets stops the
+   script.
+5. ``flow/metal_eco.tcl``, first as a connect step on the released
+   database, whose netlist must be proved equal to the patched RTL's
+   before any wire is drawn. The route step then locks every cell,
+   removes the wires of the touched nets only, routes them (incremental
+   global route, then detailed route), and streams the GDS with the
+   chip's seal ring and fill.
+6. Sign-off with ``signoff/xrf_chip_eco.toml``: the chip's limits and
+   settings, the fix's own netlist and layout, and a ``[frozen]`` table
+   that holds the base layers (every cell and fill cell in its place),
+   the pins, the pin order and the outline of the released database.
+   Its goals allow no cell added, removed, moved or resized. The
+   project's own checks compare every non-metal layer of the fix's GDS
+   with the released GDS (``make eco-base-layers``) and count the spares
+   used against a target of 8 (``make eco-spares``).
+
+A spare flip-flop that a fix takes into use stays off the scan chains,
+and a fix that needs it must connect its clock to the leaf net of the
+tree that serves its neighbours.
+
+9.3 First metal revision drill
+------------------------------
+
+The first fix, made as a drill of the procedure, sets the revision fields
+to 2: the version field of the IDCODE (0x25846001) and the low byte of
+the SPI ``ID`` register (0x58524602). The released chip reads 0x15846001
+and 0x58524601, and the interface specification gives those values.
+
+The equivalence proof listed four changed register inputs: bits 28 and 29
+of the TAP's data shift register and bits 0 and 1 of the SPI read shift
+register. Six spares were used (three inverters and three XOR gates,
+between 68 and 114 um from their registers), and 19 nets were routed
+again. The results of the fix's sign-off are recorded in run r15.
+
+10 Deviations and open items
+============================
 
 The chip departs from its standards and plan, or leaves work open, in the
 items below. The last column gives the figure of release run r14

@@ -740,6 +740,15 @@ and tie cells are dont-touch, so that no repair sizes, moves or removes
 them. The flip-flops are not, because the tree builder stops on a
 dont-touch register, and no repair acts on a register without loads.
 
+The spares belong to the placement stage rather than to a stage that adds
+them to the routed database of release 1.2. That layout has its free sites
+filled with filler cells between dense routes over the channels and the
+west column, so an added spare would replace fill and need its tie nets
+routed through finished wiring, while the base layers change in either
+case. In the placement stage the spares are legalized, tied and routed
+with the rest, timing and hold repair see them, and every rebuild has
+them.
+
 The table below gives the spares of the release 1.3 layout (run r15), as
 the spare table of the hand-off lists them.
 

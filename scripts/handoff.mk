@@ -6,6 +6,7 @@
 ifndef PNR
 B            := $(abspath build)
 PNR          := $(B)/pnr
+SPARES       := $(B)/spares
 include tools/tools.mk
 export PNR_DIR := $(PNR)
 export THREADS
@@ -26,7 +27,8 @@ HANDOFF_VIEWS    := xrf_chip.gds xrf_chip.v xrf_chip.lef \
                     xrf_chip_slow_1p08V_125C.lib xrf_chip_typ_1p20V_25C.lib xrf_chip_fast_1p32V_m40C.lib \
                     xrf_chip_slow_1p08V_125C.spef xrf_chip_typ_1p20V_25C.spef xrf_chip_fast_1p32V_m40C.spef \
                     xrf_chip_func.sdc xrf_chip_bist.sdc xrf_chip_shift.sdc xrf_chip_capture.sdc \
-                    xrf_chip_pad_order.csv xrf_chip_scan_chains.txt xrf_chip_tap_instructions.csv
+                    xrf_chip_pad_order.csv xrf_chip_scan_chains.txt xrf_chip_tap_instructions.csv \
+                    xrf_chip_spares.csv
 
 .PHONY: handoff handoff-fault
 
@@ -123,6 +125,11 @@ $(HANDOFF)/xrf_chip_scan_chains.txt: scripts/scan_chain_definition.py $(PNR)/sca
 	$(scan_definition_cmd) --chains $(PNR)/scan_chains.txt --output $@
 
 $(HANDOFF)/xrf_chip_tap_instructions.csv: doc/xrf_chip_tap_instructions.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The spare table is the input of any metal-only fix
+$(HANDOFF)/xrf_chip_spares.csv: $(SPARES)/xrf_chip_spares.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
