@@ -21,7 +21,7 @@ export PNR_DIR   := $(PNR)
 export NETLIST   := $(B)/synth/xrf_chip.v
 export THREADS
 
-.PHONY: all synth floorplan pdn place cts route eco final gds handoff picture \
+.PHONY: all synth floorplan pdn place cts route eco final gds handoff picture readme-picture \
         bench model ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing \
         signoff clock-report final-floorplan handoff mode-timing clean FORCE
 
@@ -96,6 +96,14 @@ gds: $(PNR)/6_final.odb
 
 picture: $(PNR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(STAGE) openroad -no_splash -exit flow/picture.tcl
+
+# The README's picture: the final layout, 1,600 pixels for the 3,600 um die,
+# with each spare cluster circled
+readme-picture: $(PNR)/6_final.odb $(SPARES)/xrf_chip_spares.csv
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final PICTURE_WIDTH=1600 openroad -no_splash -exit flow/picture.tcl
+	convert $(PNR)/6_final.png -fill none -stroke '#ffff00' -strokewidth 3 \
+	  -draw "$$(python3 scripts/spare_marks.py $(SPARES)/xrf_chip_spares.csv 3600 1600)" \
+	  -resize 640x640 runs/xrf_chip_route.png
 
 # ---------------------------------------------------------------------------
 # Spare cells
