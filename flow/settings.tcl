@@ -156,6 +156,7 @@ set trunk_buffer        sg13g2_buf_16
 set test_tree_lead      0.15
 set tap_padding_rounds  10
 set tap_tolerance       0.05
+set tap_skew_window     0.22
 set tap_delay_cells {
     sg13g2_dlygate4sd3_1  0.80
     sg13g2_dlygate4sd2_1  0.50
