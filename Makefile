@@ -295,16 +295,22 @@ OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check sign
               spare-table
 ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault
 
-# The metal fix is built and judged after the chip that it starts from
+# The metal fix starts from the chip's final database, so it is built and
+# judged beside the chip's own sign-off, and its log follows the chip's
+ECO_THREADS ?= 6
+
 signoff: handoff
 	mkdir -p $(B)/signoff
 	status=0; \
+	( $(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) && \
+	  signoff run $(ECO_CFG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco ) \
+	  > $(B)/signoff/xrf_chip_eco.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory metal-eco || status=1; \
-	signoff run $(ECO_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco || status=1; \
+	wait $$eco || status=1; \
+	cat $(B)/signoff/xrf_chip_eco.log; \
 	for check in $(ECO_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -763,7 +763,7 @@ rotation_output   18        270    390 um
 north             11        164    360 um
 ================  ========  =====  ===================================================
 
-The 1,470 spare cells are 1.71% of the 85,919 logic instances and take
+The 1,470 spare cells are 1.71% of the 85,984 logic instances and take
 15,560 um2, 0.19% of the core. The metal-only fix procedure and its spare
 table are described in the integration notes (section 9).
 
