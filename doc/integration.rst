@@ -678,8 +678,12 @@ and 0x58524601, and the interface specification gives those values.
 The equivalence proof listed four changed register inputs: bits 28 and 29
 of the TAP's data shift register and bits 0 and 1 of the SPI read shift
 register. Six spares were used (three inverters and three XOR gates,
-between 68 and 114 um from their registers), and 19 nets were routed
-again. The results of the fix's sign-off are recorded in run r15.
+between 68 and 114 um from their registers). The fix removed the wires of
+the 19 nets that it touched and routed them again, and sign-off's frozen
+check counts 20 rerouted nets, since the router also moved one neighbour.
+No cell was added, removed, moved or resized, and the base layers of its
+GDS equal the released chip's. The results of the fix's sign-off are
+recorded in run r15.
 
 10 Deviations and open items
 ============================

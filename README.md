@@ -18,13 +18,14 @@ logic channels below each row, the north strip with SPI, TAP, BIST and
 encoder port, the core ring and strap mesh, and the pad ring with its bond
 pads.
 
-**Release 1.2 is commit `5a213c1`, built and judged by run r14.**
-**It is signed off:** sign-off ended `SIGNOFF PASS xrf_chip: 30 passed`,
-every own check passes, and `signoff/pending` is empty
-(`runs/r14_release.rst`). The layout is byte for byte the one of release
-1.1 (`92422a9`, run r13, superseded); the release adds exact reset-boundary
-checks to the testbench, which met the mutant bar, and the reset edges to
-the interface specification.
+**Release 1.3 adds spare cells and the first metal-only fix.** The
+placement stage puts 1,470 spare cells (1.71% of the logic instances) in
+98 clusters among the registers of every unit, and `make signoff` builds
+and judges a metal-only fix on them, the revision-2 drill, beside the chip
+(integration notes, section 9). Its release run is r15, recorded in
+`runs/r15_release.rst` once it ends; until then the table below gives the
+figures of release 1.2 (commit `5a213c1`, run r14, signed off), which stays
+buildable from its commit.
 
 ## Targets and results
 
