@@ -293,7 +293,7 @@ final-floorplan: $(PNR)/6_final.odb
 
 OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check signal-layers final-floorplan clock-report \
               spare-table
-ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault
+ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
 # The metal fix starts from the chip's final database, so it is built and
 # judged beside the chip's own sign-off, and its log follows the chip's

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--fault-bank", type=int, default=1)
     parser.add_argument("--fault-address", type=int, default=613)
     parser.add_argument("--fault-bit", type=int, default=19)
+    parser.add_argument("--test-bench", default=str(TESTS / "bist_tap_tb.sv"))
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -50,7 +51,7 @@ def main():
                      f"+sram_fault_address={args.fault_address}",
                      f"+sram_fault_bit={args.fault_bit}"]
 
-    file_list = write_file_list(work, TESTS / "bist_tap_tb.sv", netlist, sram_core=sram_core)
+    file_list = write_file_list(work, Path(args.test_bench), netlist, sram_core=sram_core)
     status, log = simulate(work, file_list, "bist_tap_tb", plusargs, "bist.log")
 
     keep = ("fault", "BIST", "FIGURE", "done seen", "PASS", "FAIL", "ERROR", "FATAL")

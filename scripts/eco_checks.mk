@@ -5,7 +5,7 @@
 ECO_CHECK_WORK   ?= $(B)/eco/checks
 ECO_SPARE_LIMIT  := 8
 
-.PHONY: eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault
+.PHONY: eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
 # ---------------------------------------------------------------------------
 # Base layers against the released GDS
@@ -43,3 +43,20 @@ eco-spares-fault: $(ECO_CHECK_WORK)/spares.csv $(SPARES)/xrf_chip_spares.csv
 	! python3 scripts/check_eco_spares.py --start $(SPARES)/xrf_chip_spares.csv --final $< \
 	  --max-used 0 > $(ECO_CHECK_WORK)/spares_fault.log 2>&1
 	grep -E 'FAIL: [0-9]+ spares used, over the target of 0' $(ECO_CHECK_WORK)/spares_fault.log
+
+# ---------------------------------------------------------------------------
+# BIST and IDCODE from the TAP on the fix's netlist
+# ---------------------------------------------------------------------------
+
+# The fix's copy of the TAP test expects its revision; the released netlist
+# must fail it
+eco_bist_cmd = $(NETSIM_ENV) python3 scripts/bist_sim.py --test-bench $(ECO)/src/tests/bist_tap_tb.sv
+
+eco-bist-sim:
+	$(eco_bist_cmd) --netlist $(ECO)/pnr/6_final.v --work $(ECO_CHECK_WORK)/bist
+
+eco-bist-sim-fault:
+	@mkdir -p $(ECO_CHECK_WORK)
+	! $(eco_bist_cmd) --netlist $(PNR)/6_final.v --work $(ECO_CHECK_WORK)/bist_fault \
+	  > $(ECO_CHECK_WORK)/bist_fault.log 2>&1
+	grep -i 'idcode' $(ECO_CHECK_WORK)/bist_fault.log
