@@ -14,6 +14,7 @@ SDC_FLOW     := constraints/xrf_chip.sdc constraints/xrf_func.sdc
 SDC_ALL      := $(wildcard constraints/*.sdc)
 FLOW_COMMON  := flow/settings.tcl flow/pad_order.tcl
 PNR          := $(B)/pnr
+SPARES       := $(B)/spares
 SIGNOFF_CFG  := signoff/xrf_chip.toml
 SIGNOFF_FLAGS ?=
 
@@ -109,7 +110,6 @@ readme-picture: $(PNR)/6_final.odb $(SPARES)/xrf_chip_spares.csv
 # Spare cells
 # ---------------------------------------------------------------------------
 
-SPARES       := $(B)/spares
 SPARE_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 spare_table_cmd = python3 scripts/spare_table.py --def $(PNR)/6_final.def --lef $(SPARE_LEF) \
