@@ -292,7 +292,7 @@ final-floorplan: $(PNR)/6_final.odb
 	  --settings flow/settings.tcl --chains $(PNR)/scan_chains.txt
 
 OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check signal-layers final-floorplan clock-report \
-              spare-table
+              spare-table crossing-windows crossing-windows-fault
 ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
 # The metal fix starts from the chip's final database, so it is built and
@@ -327,3 +327,4 @@ signoff: handoff
 -include scripts/exceptions.mk
 -include scripts/kit_decks.mk
 -include scripts/eco_checks.mk
+-include scripts/crossing_windows.mk

@@ -119,7 +119,8 @@ never does, and one inside the window, its limits included, may or may
 not. The windows cover the clock insertion delays, the delay from the
 reset pin or the sending register, and the recovery, removal, setup and
 hold times of the receiving register at the slow and fast corners, and
-are widened beyond them to whole or half nanoseconds.
+are widened beyond them to whole or half nanoseconds. Every release
+measures them again on its final layout (``make crossing-windows``).
 
 The windows of the reset releases and of the crossings that section 3.3
 uses are listed below.
@@ -130,8 +131,8 @@ Change                      Reference edge at the pins      Receiver    Window
 ``rst_n`` released          ``rst_n`` rising                clk_core,   4 ns before to 1 ns after
                                                             clk_sys
 ``jtag_trst_n`` released    ``jtag_trst_n`` rising          jtag_tck    4 ns before to 1 ns after
-BIST request set            rising edge of ``jtag_tck``     clk_core    2 ns before to the reference edge
-                            that sets it (section 3.3)
+BIST request set            rising edge of ``jtag_tck``     clk_core    1 ns before to 2.5 ns after the
+                            that sets it (section 3.3)                  reference edge
 Lane refusal set or ended   clk_core edge that sets or      clk_sys     the reference edge to 3.5 ns
                             ends it (section 3.3)                       after
 ==========================  ==============================  ==========  ==================================
@@ -192,7 +193,10 @@ Cause            Refusal starts                                Refusal ends
 BIST run         at clk_core edge 3 counted from the rising    at clk_core edge 13,347 of the same count
                  edge of ``jtag_tck`` that leaves Update-DR
                  of BIST_RUN with 1, the first clk_core edge
-                 after it being edge 1 (section 3.1)
+                 2.5 ns or more after it being edge 1. An
+                 edge inside the window of section 3.1 may
+                 act as edge 1 instead, and every later
+                 edge then counts one lower
 ===============  ============================================  ==========================================
 
 Each lane sees the refusal through a two-stage synchronizer on

@@ -360,8 +360,8 @@ module xrf_tb;
     end
   endfunction
 
-  // Refusal of a BIST run requested at a TCK edge. A clk_core edge from 2 ns
-  // before the TCK edge up to it may or may not count as edge 1.
+  // Refusal of a BIST run requested at a TCK edge. A clk_core edge from 1 ns
+  // before the TCK edge to 2.5 ns after it may or may not count as edge 1.
   function automatic refusal_t refusal_of_bist(longint request_ps);
     refusal_t refusal;
     longint   early;
@@ -370,8 +370,8 @@ module xrf_tb;
     refusal.first_max = NEVER;
     refusal.last_min  = longint'(1) << 40;
     refusal.last_max  = NEVER;
-    early = core_edge_from(request_ps - 2000);
-    late  = core_edge_from(request_ps + 1);
+    early = core_edge_from(request_ps - 1000);
+    late  = core_edge_from(request_ps + 2500);
     widen(early + (BIST_START - 1) * core_period_ps, refusal.first_min, refusal.first_max);
     widen(late + (BIST_START - 1) * core_period_ps, refusal.first_min, refusal.first_max);
     widen(early + (BIST_END - 1) * core_period_ps, refusal.last_min, refusal.last_max);
