@@ -682,15 +682,19 @@ between 68 and 114 um from their registers). The fix removed the wires of
 the 19 nets that it touched and routed them again, and sign-off's frozen
 check counts 20 rerouted nets, since the router also moved one neighbour.
 No cell was added, removed, moved or resized, and the base layers of its
-GDS equal the released chip's. The results of the fix's sign-off are
-recorded in run r15.
+GDS equal the released chip's. In release run r15 the fix's sign-off gave
+``SIGNOFF PASS`` with ``frozen`` judged (31 checks, the same limits as the
+chip's), the XOR of its 19 non-metal layers against the chip's GDS found
+no difference, and the TAP test of the patched bench on its final netlist
+read the IDCODE 0x25846001 and passed the BIST, while on the released
+netlist it fails on the IDCODE.
 
 10 Deviations and open items
 ============================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column gives the figure of release run r14
-(commit ``5a213c1``), or says that the item was not analysed.
+items below. The last column gives the figure of release run r15
+(commit ``568e3ff``), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -722,25 +726,26 @@ items below. The last column gives the figure of release run r14
      - Output load of 5 pF above the 16 mA pad's Liberty
        ``max_capacitance`` (2.10 pF slow, 4.21 pF typical)
      - Accepted inside the pad's delay tables, which extend to 15 pF
-     - worst output setup slack +2.243 ns (``out_data[14]``, slow
-       corner), worst output hold +0.320 ns (``out_frame``, fast corner),
-       functional mode
+     - worst output setup slack +2.215 ns (``spi_miso``, slow corner;
+       ``out_data`` +2.484 ns), worst output hold +0.349 ns
+       (``out_frame``, fast corner), functional mode
    * - 5
      - Cell count above the estimate of about 31,000 instances
      - 67,209 cells after the first area pass (r01), 68,382 cells and
        1.485 mm2 of standard cells at sign-off (r10). The core grew to
        2,872.8 um and the die to 3,600 um a side, from the planned
        2,640 um and about 3,360 um.
-     - 68,382 cells after synthesis, 83,986 instances routed with the pad
-       ring and bond pads, 1.500 mm2 of standard cells (56.58%
-       utilization)
+     - 68,382 cells after synthesis, 86,226 instances routed with the
+       spares, the pad ring and bond pads, 1.529 mm2 of standard cells
+       (56.94% utilization)
    * - 6
      - Sign-off items open at release: none. Four mutants of the
        all-modules draw and one of the control draw survive, within both
        bars.
      - Each survivor is read in the testbench notes as equivalent or as
        changing only what the interface specification leaves free
-     - ``SIGNOFF PASS``, 30 checks; mutants 26 of 30 and 19 of 20
+     - ``SIGNOFF PASS``, 30 checks; mutants 26 of 30 and 19 of 20; the
+       metal-only fix ``SIGNOFF PASS``, 31 checks
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
@@ -753,8 +758,10 @@ items below. The last column gives the figure of release run r14
        spacing error. Moving the bond pads 2.5 um into the cells left 1,122
        markers, and 3.0 um left the pad nets open to the extractor. The
        mandatory rules are clean.
-     - both decks on the r13 layout, whose DEF r14 repeats (run r13
-       record)
+     - strict antenna deck on the r15 layout: 0 markers; full rule set
+       on r15: 1,056 Pad.fR markers from every table but the extra
+       rules, which did not complete (run r15 record); on the r13
+       layout the whole set gave the same 1,056
    * - 8
      - Duty-cycle tolerance of the clocks not analysed
      - Timing is closed at 50% on every clock
@@ -773,7 +780,7 @@ items below. The last column gives the figure of release run r14
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - shift of all 8 chains passes (r14)
+     - shift of all 8 chains passes (r15)
    * - 12
      - The timing views model the functional mode only, without path
        exceptions that use ``-through`` or ``-to``

@@ -22,4 +22,5 @@ r11    sign-off     +1.105      --         +0.123     0          --          68,
 r12    sign-off     +1.848      --         +0.124     0          0           68,382  1.507
 r13    sign-off     +1.405      --         +0.122     0          0           68,382  1.500
 r14    sign-off     +1.405      --         +0.122     0          0           68,382  1.500
+r15    sign-off     +1.667      --         +0.119     0          0           68,382  1.529
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
