@@ -759,8 +759,8 @@ items below. The last column gives the figure of release run r15
        markers, and 3.0 um left the pad nets open to the extractor. The
        mandatory rules are clean.
      - strict antenna deck on the r15 layout: 0 markers; full rule set
-       on r15: 1,056 Pad.fR markers from every table but the extra
-       rules, which did not complete (run r15 record); on the r13
+       on r15: 1,056 Pad.fR markers from all 37 tables but the extra
+       rules, which did not run to the end (run r15 record); on the r13
        layout the whole set gave the same 1,056
    * - 8
      - Duty-cycle tolerance of the clocks not analysed

@@ -437,5 +437,9 @@ of memory (the kernel's out-of-memory report names it), and the make
 target failed, as it must with a table missing. The other tables gave
 1,056 markers, all of the recommended rule Pad.fR (549 on Metal2, 96 each
 on Metal3 to TopMetal1, 123 on TopMetal2), the count of r13. The full
-rule set has therefore not completed on the r15 layout; it was started
-again, alone, on this run's GDS.
+rule set was started again, alone, on this run's GDS at 02:32 (``make
+drc-extra``, four tables at a time). By 04:10 its 37 other tables had
+ended with the same 1,056 Pad.fR markers and no other marker, and the
+extra-rules table was still running after 98 minutes; no result of it is
+recorded here. The extra rules have therefore not been run to the end on
+the r15 layout.

@@ -43,7 +43,7 @@ check. Figures of other runs are marked.
 |---|---|---|---|
 | Setup, every mode | 100 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 84 of 84 items. Worst setup-type item at the slow corner: func and bist +1.667 ns (register setup in the rotation unit), shift +4.523 ns (output setup, `scan_en` to `out_data[2]`), capture +9.118 ns (recovery, `rst_n` to a TAP register) | r15 |
 | Hold, every mode | 50 ps | met in every mode and corner; worst +0.119 ns (fast corner) | r15 |
-| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver; the kit's full rule set did not complete on the r15 layout (its extra-rules table ran out of memory beside the release run); its other tables give only the 1,056 markers of the recommended rule Pad.fR inside the kit's pad cells, where the bond pads join them (open, no fix possible from the top cell), as on the r13 layout | r15; deck apart |
+| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver; the kit's full rule set did not complete on the r15 layout (its extra-rules table ran out of memory beside the release run, and run alone had not ended after 98 minutes); its 37 other tables give only the 1,056 markers of the recommended rule Pad.fR inside the kit's pad cells, where the bond pads join them (open, no fix possible from the top cell), as on the r13 layout | r15; deck apart |
 | LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout (351,051 instances) | r15 |
 | Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items | r15 |
 | Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | constrained and met (sign-off `sdc` 40 of 40, `constrained` 33 of 33, `clocks` 32 of 32, `slack`) | r15 |
@@ -93,6 +93,11 @@ TAP test (all in r15).
 
 Open, outside the sign-off checks:
 
+- The kit's extra DRC rules (the `sg13g2_maximal` table of its full rule
+  set), which sign-off leaves out at this size, have not run to the end on
+  the r15 layout: beside the release run they ran out of memory, and run
+  alone they had not ended after 98 minutes. The other 37 tables give
+  only the Pad.fR markers below.
 - The kit's recommended rule Pad.fR: markers inside the kit's pad cells,
   where they meet the bond pads (sign-off leaves them out as inside the
   kit's cells; 1,056 in r15's sign-off note). The rule asks for pad metal
