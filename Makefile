@@ -16,6 +16,7 @@ FLOW_COMMON  := flow/settings.tcl flow/pad_order.tcl
 PNR          := $(B)/pnr
 SPARES       := $(B)/spares
 SIGNOFF_CFG  := signoff/xrf_chip.toml
+GRADE_CFG    := signoff/xrf_chip_125.toml
 SIGNOFF_FLAGS ?=
 
 export PNR_DIR   := $(PNR)
@@ -23,7 +24,7 @@ export NETLIST   := $(B)/synth/xrf_chip.v
 export THREADS
 
 .PHONY: all synth floorplan pdn place cts route eco final gds handoff picture readme-picture \
-        bench model ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing \
+        bench bench-grade grade-timing model ci ci-function ci-grade ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing \
         signoff clock-report final-floorplan handoff mode-timing clean FORCE
 
 all: handoff
@@ -224,6 +225,16 @@ $(ECO)/pnr/6_final.odb: $(ECO)/pnr.sum
 bench:
 	signoff run $(SIGNOFF_CFG) --only design,bench --out $(B)/signoff/bench
 
+# The 125 MHz grade runs the same bench with clk_core at 8 ns
+bench-grade:
+	signoff run $(GRADE_CFG) --only design,bench --out $(B)/signoff/bench_125
+
+# Timing of the chip's final layout against the grade's limits
+GRADE_CHECKS := lock,design,bench,corners,parasitics,sdc,constrained,exceptions,slack,clocks,electrical
+
+grade-timing: $(PNR)/6_final.def
+	signoff run $(GRADE_CFG) --only $(GRADE_CHECKS) -j $(THREADS) --out $(B)/signoff/xrf_chip_125
+
 model:
 	$(MAKE) -C model model
 
@@ -235,6 +246,9 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(B)/signoff/function
+
+ci-grade:
+	signoff run $(GRADE_CFG) --only lock,design,bench --out $(B)/signoff/function_125
 
 ci-flow: $(PNR)/3_place.odb
 
@@ -325,6 +339,7 @@ signoff: handoff
 -include scripts/equiv_fault.mk
 -include scripts/clock_report.mk
 -include scripts/exceptions.mk
+-include scripts/grade.mk
 -include scripts/kit_decks.mk
 -include scripts/eco_checks.mk
 -include scripts/crossing_windows.mk

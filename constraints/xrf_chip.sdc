@@ -3,6 +3,20 @@
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
+# Core period
+# ===========================================================================
+
+# The same die is timed as the 100 MHz chip and as its 125 MHz grade. Runs
+# of the grade set CORE_PERIOD_NS to 8.0; every other run reads 10 ns. The
+# core clock, the forwarded clock and every bound of one core period below
+# follow it.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 10.0
+}
+
+# ===========================================================================
 # Mode
 # ===========================================================================
 
@@ -30,13 +44,15 @@ set_timing_derate -late  -net_delay  1.05
 # Clocks
 # ===========================================================================
 
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_sys  -period 20.0 [get_ports clk_sys]
 create_clock -name jtag_tck -period 50.0 [get_ports jtag_tck]
 
 create_generated_clock -name out_clk -source [get_ports clk_core] -divide_by 1 [get_ports out_clk]
 
-set_clock_uncertainty -setup 0.30 [get_clocks {clk_core out_clk}]
+# Setup uncertainty is 3% of the period, rounded to the picosecond
+set core_uncertainty [expr {round(30.0 * $core_period) / 1000.0}]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks {clk_core out_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk_core out_clk}]
 set_clock_uncertainty -setup 0.60 [get_clocks clk_sys]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_sys]
@@ -92,12 +108,12 @@ set_input_delay  -clock clk_core -min 2.0 [get_ports scan_en]
 # it reaches only the two stages of the core and sys reset synchronizers and
 # the second stage resolves a release near an edge. The bound lets an
 # assertion clear both stages within a cycle.
-set_max_delay  10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                      -from [get_ports rst_n]
 
 # jtag_trst_n is bounded and its removal check dropped in the same way,
 # because it reaches only the two stages of the TCK reset synchronizer.
-set_max_delay  10.0 -ignore_clock_latency -from [get_ports jtag_trst_n]
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold                      -from [get_ports jtag_trst_n]
 
 # ===========================================================================
@@ -111,16 +127,16 @@ set_false_path -hold                      -from [get_ports jtag_trst_n]
 # synchronizers and the qualified words, the pair takes in the lockup latches
 # where a scan chain passes from the sys tree to the core tree, which carry
 # data only in shift.
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_sys]  -to [get_clocks clk_core]
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sys]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_sys]  -to [get_clocks clk_core]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sys]
 set_false_path -hold                      -from [get_clocks clk_sys]  -to [get_clocks clk_core]
 set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks clk_sys]
 
 # jtag_tck and clk_core are unrelated and meet only at the BIST handshake,
 # so its request, acknowledge and result are bounded to the core period with
 # hold dropped, as above.
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk_core]
-set_max_delay  10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks jtag_tck]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk_core]
+set_max_delay  $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks jtag_tck]
 set_false_path -hold                      -from [get_clocks jtag_tck] -to [get_clocks clk_core]
 set_false_path -hold                      -from [get_clocks clk_core] -to [get_clocks jtag_tck]
 

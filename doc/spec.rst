@@ -949,59 +949,59 @@ scan modes rests on the tester instead (section 11.3).
 
 The exceptions of the four modes are listed below. The table is generated
 by ``make exceptions`` (``scripts/count_exceptions.tcl``) from the
-constraint files as they stand, on the final layout of the flow at commit
-19f0878. Sign-off counted the same exceptions and endpoints on the release
-layout of run r12. An endpoint
+constraint files as they stand, on the final layout of run r15. An endpoint
 is a pin that a setup, hold, recovery or removal check or an output delay
-constrains, counted once in each mode that reads the exception.
+constrains, counted once in each mode that reads the exception. A bound of
+one core period (``$core_period``) is 10.0 ns for the 100 MHz chip and 8.0
+ns for the 125 MHz grade, with the same endpoints.
 
 ==================  ==============  =================  ======================  =========  ==============================================
 SDC line            Modes           Exception          From, through, to       Endpoints  Reason
 ==================  ==============  =================  ======================  =========  ==============================================
-xrf_chip.sdc:11     func, bist      case analysis 0    ``test_mode``           --         Operation holds test_mode low, so the clock
+xrf_chip.sdc:25     func, bist      case analysis 0    ``test_mode``           --         Operation holds test_mode low, so the clock
                                                                                           muxes put the sys and TCK trees on their own
                                                                                           pads and the reset synchronizers stay in the
                                                                                           reset paths.
-xrf_chip.sdc:95     func, bist      max delay 10.0 ns  from ``rst_n``          4          rst_n is bounded to one core period and its
-                                                                                          removal check dropped, because it reaches only
+xrf_chip.sdc:111    func, bist      max delay 10.0 ns  from ``rst_n``          4          rst_n is bounded to one core period and its
+                                    or 8.0 ns                                             removal check dropped, because it reaches only
                                                                                           the two stages of the core and sys reset
                                                                                           synchronizers and the second stage resolves a
                                                                                           release near an edge.
-xrf_chip.sdc:96     func, bist      false path (hold)  from ``rst_n``          4          As above.
-xrf_chip.sdc:100    func, bist      max delay 10.0 ns  from ``jtag_trst_n``    2          jtag_trst_n is bounded and its removal check
-                                                                                          dropped in the same way, because it reaches
+xrf_chip.sdc:112    func, bist      false path (hold)  from ``rst_n``          4          As above.
+xrf_chip.sdc:116    func, bist      max delay 10.0 ns  from ``jtag_trst_n``    2          jtag_trst_n is bounded and its removal check
+                                    or 8.0 ns                                             dropped in the same way, because it reaches
                                                                                           only the two stages of the TCK reset
                                                                                           synchronizer.
-xrf_chip.sdc:101    func, bist      false path (hold)  from ``jtag_trst_n``    2          As above.
-xrf_chip.sdc:114    func, bist      max delay 10.0 ns  from ``clk_sys`` to     371        clk_sys and clk_core are unrelated, so every
-                                                       ``clk_core``                       path between them is a crossing, bounded to
+xrf_chip.sdc:117    func, bist      false path (hold)  from ``jtag_trst_n``    2          As above.
+xrf_chip.sdc:130    func, bist      max delay 10.0 ns  from ``clk_sys`` to     371        clk_sys and clk_core are unrelated, so every
+                                    or 8.0 ns          ``clk_core``                       path between them is a crossing, bounded to
                                                                                           the core period with its hold check dropped.
-xrf_chip.sdc:115    func, bist      max delay 10.0 ns  from ``clk_core`` to    224        As above.
-                                                       ``clk_sys``
-xrf_chip.sdc:116    func, bist      false path (hold)  from ``clk_sys`` to     371        As above.
+xrf_chip.sdc:131    func, bist      max delay 10.0 ns  from ``clk_core`` to    224        As above.
+                                    or 8.0 ns          ``clk_sys``
+xrf_chip.sdc:132    func, bist      false path (hold)  from ``clk_sys`` to     371        As above.
                                                        ``clk_core``
-xrf_chip.sdc:117    func, bist      false path (hold)  from ``clk_core`` to    224        As above.
+xrf_chip.sdc:133    func, bist      false path (hold)  from ``clk_core`` to    224        As above.
                                                        ``clk_sys``
-xrf_chip.sdc:122    func, bist      max delay 10.0 ns  from ``jtag_tck`` to    1          jtag_tck and clk_core are unrelated and meet
-                                                       ``clk_core``                       only at the BIST handshake, so its request,
+xrf_chip.sdc:138    func, bist      max delay 10.0 ns  from ``jtag_tck`` to    1          jtag_tck and clk_core are unrelated and meet
+                                    or 8.0 ns          ``clk_core``                       only at the BIST handshake, so its request,
                                                                                           acknowledge and result are bounded to the core
                                                                                           period with hold dropped, as above.
-xrf_chip.sdc:123    func, bist      max delay 10.0 ns  from ``clk_core`` to    14         As above.
-                                                       ``jtag_tck``
-xrf_chip.sdc:124    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
+xrf_chip.sdc:139    func, bist      max delay 10.0 ns  from ``clk_core`` to    14         As above.
+                                    or 8.0 ns          ``jtag_tck``
+xrf_chip.sdc:140    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
                                                        ``clk_core``
-xrf_chip.sdc:125    func, bist      false path (hold)  from ``clk_core`` to    14         As above.
+xrf_chip.sdc:141    func, bist      false path (hold)  from ``clk_core`` to    14         As above.
                                                        ``jtag_tck``
-xrf_chip.sdc:131    func, bist      max delay 20.0 ns  from ``clk_sys`` to     1          jtag_tck and clk_sys meet only on scan chain
+xrf_chip.sdc:147    func, bist      max delay 20.0 ns  from ``clk_sys`` to     1          jtag_tck and clk_sys meet only on scan chain
                                                        ``jtag_tck``                       0, which carries data only in shift, so its
                                                                                           two crossings are bounded by the sys period
                                                                                           with hold dropped like those of the other
                                                                                           unrelated pairs.
-xrf_chip.sdc:132    func, bist      max delay 20.0 ns  from ``jtag_tck`` to    1          As above.
+xrf_chip.sdc:148    func, bist      max delay 20.0 ns  from ``jtag_tck`` to    1          As above.
                                                        ``clk_sys``
-xrf_chip.sdc:133    func, bist      false path (hold)  from ``clk_sys`` to     1          As above.
+xrf_chip.sdc:149    func, bist      false path (hold)  from ``clk_sys`` to     1          As above.
                                                        ``jtag_tck``
-xrf_chip.sdc:134    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
+xrf_chip.sdc:150    func, bist      false path (hold)  from ``jtag_tck`` to    1          As above.
                                                        ``clk_sys``
 xrf_func.sdc:6      func            case analysis 0    ``scan_en``             --         scan_en is held low outside scan test.
 xrf_func.sdc:11     func            case analysis 0    24 pins ``*_BIST_EN``   --         The slices own the SRAM ports in operation, so
@@ -1086,8 +1086,9 @@ Count                                                       Exceptions  Endpoint
 ==========================================================  ==========  =========
 sign-off, run r10 (constraints before this revision)        28          56,268
 ``make exceptions``, same constraints, r10 layout           28          56,232
-sign-off, run r12 (present constraints)                     24          2,496
-``make exceptions``, present constraints, 19f0878 layout    24          2,472
+sign-off, run r12 (constraints at 10 ns only)               24          2,496
+sign-off, r15 layout, present constraints, at 10 and 8 ns   24          2,496
+``make exceptions``, present constraints, r15 layout        24          2,472
 ==========================================================  ==========  =========
 
 Both count each exception line once, case analysis included, and add the

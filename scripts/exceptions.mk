@@ -28,6 +28,6 @@ exceptions:
 	  test -s $(EXCEPTION_DIR)/exceptions_$$mode.tsv || { echo "FAIL: no count for $$mode"; exit 1; }; \
 	  grep '^COUNT' $(EXCEPTION_DIR)/count_$$mode.out; \
 	done
-	python3 scripts/exceptions_table.py --run $(EXCEPTION_RUN) --constraints constraints \
+	python3 scripts/exceptions_table.py --run $(EXCEPTION_RUN) --constraints constraints --period core_period 10.0 8.0 \
 	  --counts $(foreach mode,func bist shift capture,$(EXCEPTION_DIR)/exceptions_$(mode).tsv) \
 	  --out $(EXCEPTION_DIR)/table.rst --spec doc/spec.rst

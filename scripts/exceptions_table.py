@@ -73,7 +73,7 @@ def pattern_of(lines, variable):
     return variable
 
 
-def describe(command, text, pins, lines):
+def describe(command, text, pins, lines, periods):
     words = text.split()
     if command == "set_case_analysis":
         kind = f"case analysis {words[1]}"
@@ -83,7 +83,14 @@ def describe(command, text, pins, lines):
         kind = "false path" + (f" ({sides[0]})" if sides else "")
         target = text
     elif command in ("set_max_delay", "set_min_delay"):
-        kind = f"{command[4:7]} delay {words[1]} ns"
+        bound = words[1]
+        if bound.startswith("$"):
+            if bound[1:] not in periods:
+                fail(f"no value is given for the bound {bound} (--period)")
+            bound = " or ".join(f"{value} ns" for value in periods[bound[1:]])
+        else:
+            bound += " ns"
+        kind = f"{command[4:7]} delay {bound}"
         target = text
     else:
         kind = command[4:].replace("_", " ")
@@ -107,7 +114,7 @@ def cell_lines(text, width):
     return textwrap.wrap(text, width, break_long_words=False, break_on_hyphens=False) or [""]
 
 
-def render(rows, constraints, mode_order, run):
+def render(rows, constraints, mode_order, run, periods):
     sources = {}
     table = []
     exceptions = 0
@@ -127,7 +134,7 @@ def render(rows, constraints, mode_order, run):
             reason = "As above."
         last_block = (file, block)
 
-        kind, target = describe(row["command"], text, row["pins"], lines)
+        kind, target = describe(row["command"], text, row["pins"], lines, periods)
         modes = [mode for mode in mode_order if mode in row["modes"]]
         counts = [row["modes"][mode] for mode in modes]
         if row["command"] == "set_case_analysis":
@@ -148,6 +155,9 @@ def render(rows, constraints, mode_order, run):
              f"as they stand, on the final layout of run {run}. An endpoint is a pin that a "
              "setup, hold, recovery or removal check or an output delay constrains, counted "
              "once in each mode that reads the exception.")
+    for name, values in periods.items():
+        intro += (f" A bound of one core period (``${name}``) is {values[0]} ns for the 100 MHz "
+                  f"chip and {values[1]} ns for the 125 MHz grade, with the same endpoints.")
     rule = "  ".join("=" * width for _, width in COLUMNS)
     out = [BEGIN, ""] + textwrap.wrap(intro, 75) + ["", rule]
     out.append("  ".join(heading.ljust(width) for heading, width in COLUMNS).rstrip())
@@ -173,11 +183,14 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--modes", nargs="+", default=["func", "bist", "shift", "capture"])
     parser.add_argument("--run", required=True)
+    parser.add_argument("--period", nargs=3, action="append", default=[], metavar=("VARIABLE", "CHIP", "GRADE"),
+                        help="a bound held in an SDC variable, in ns for the chip and the grade")
     parser.add_argument("--out")
     parser.add_argument("--spec")
     args = parser.parse_args()
 
-    block = render(read_counts(args.counts), args.constraints, args.modes, args.run)
+    periods = {name: (chip, grade) for name, chip, grade in args.period}
+    block = render(read_counts(args.counts), args.constraints, args.modes, args.run, periods)
     if args.out:
         Path(args.out).write_text("\n".join(block) + "\n")
     if args.spec:

@@ -19,26 +19,6 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 workload = "test=workload"
 
 # ===========================================================================
-# Modes
-# ===========================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/xrf_chip.sdc", "constraints/xrf_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/xrf_chip.sdc", "constraints/xrf_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/xrf_scan.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/xrf_scan.sdc", "constraints/xrf_capture.sdc"]
-
-# ===========================================================================
 # Pad and SRAM views by corner
 # ===========================================================================
 

@@ -2,7 +2,7 @@
 # xrf_chip.toml  Sign-off configuration of the flat chip
 # ---------------------------------------------------------------------------
 
-include  = ["signoff/xrf_chip.limits.toml", "signoff/xrf_chip.common.toml"]
+include  = ["signoff/xrf_chip.limits.toml", "signoff/xrf_chip.common.toml", "signoff/xrf_chip.modes.toml"]
 design   = "design.json"
 
 [files]

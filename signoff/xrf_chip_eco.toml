@@ -2,7 +2,7 @@
 # xrf_chip_eco.toml  Sign-off configuration of the first metal fix
 # ---------------------------------------------------------------------------
 
-include  = ["signoff/xrf_chip.limits.toml", "signoff/xrf_chip.common.toml"]
+include  = ["signoff/xrf_chip.limits.toml", "signoff/xrf_chip.common.toml", "signoff/xrf_chip.modes.toml"]
 design   = "build/eco/src/design.json"
 
 # The fix's own netlist, layout and the synthesis of its patched RTL

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# grade_paths.tcl  Failing setup paths of the final layout at a core period
+# ---------------------------------------------------------------------------
+# Environment: CORE_PERIOD_NS, PATHS_SPEF (slow-corner parasitics of the
+# final layout), PATHS_MODE, PATHS_SDC (the mode's constraint files),
+# PATHS_OUT (report file).
+
+source [file join [file dirname [info script]] settings.tcl]
+
+setting PATHS_SPEF {}
+setting PATHS_MODE func
+setting PATHS_SDC  {}
+setting PATHS_OUT  {}
+
+if {$PATHS_SPEF eq "" || $PATHS_OUT eq "" || [llength $PATHS_SDC] == 0} {
+    error "PATHS_SPEF, PATHS_SDC and PATHS_OUT must be set"
+}
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS must be set"
+}
+
+# ===========================================================================
+# Slow corner with extracted parasitics
+# ===========================================================================
+
+# The layout comes as DEF, which both timers read
+foreach lef $lef_files {
+    read_lef $lef
+}
+# Sign-off reads the platform's copy of the slow standard-cell view, whose
+# revision is older than the kit's. The kit's copy reads up to 0.3 ns
+# slower on these paths, so the sign-off's copy is taken here to keep the
+# figures equal to the sign-off's.
+set sign_off_libs [lreplace $lib_files 0 0 $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach lib $sign_off_libs {
+    read_liberty $lib
+}
+read_def [stage_file 6_final def]
+read_spef $PATHS_SPEF
+foreach sdc_file $PATHS_SDC {
+    read_sdc [file join $repo_dir $sdc_file]
+}
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# ===========================================================================
+# Every failing endpoint, worst path each
+# ===========================================================================
+
+set failing [llength [sta::find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+puts [format "PATHS mode %s period %s ns setup %.3f ns tns %.3f ns failing %d" $PATHS_MODE \
+    $::env(CORE_PERIOD_NS) [worst_slack -max] [total_negative_slack -max] $failing]
+
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    -format full_clock_expanded -fields {input_pin} -digits 4 > $PATHS_OUT

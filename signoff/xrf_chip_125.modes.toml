@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# xrf_chip_125.modes.toml  Modes of the 125 MHz grade
+# ---------------------------------------------------------------------------
+
+# The constraints take the core period from CORE_PERIOD_NS, 8 ns for the grade.
+# The scan modes do not read it.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xrf_chip.sdc", "constraints/xrf_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/xrf_chip.sdc", "constraints/xrf_bist.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xrf_scan.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/xrf_scan.sdc", "constraints/xrf_capture.sdc"]
