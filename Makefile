@@ -149,7 +149,7 @@ ECO          := $(B)/eco
 ECO_REL      := $(BUILD)/eco
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_CFG      := signoff/xrf_chip_eco.toml
-ECO_SOURCES  := $(RTL) rtl/files.f $(wildcard tb/*) $(wildcard tests/*.sv) design.json
+ECO_SOURCES  := $(RTL) rtl/files.f $(wildcard tb/*) $(wildcard tests/*.sv) design.json design_125.json
 ECO_LIBS      = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                 $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -165,10 +165,10 @@ eco-source: $(ECO)/src/design.json
 $(ECO)/src/design.json: $(ECO)/source.sum
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
-	cp -r rtl tb tests design.json $(ECO)/src/
+	cp -r rtl tb tests design.json design_125.json $(ECO)/src/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO)/src < $$patch || exit 1; done
 	sed 's|^rtl/|$(ECO_REL)/src/rtl/|' $(ECO)/src/rtl/files.f > $(ECO)/src/files.f
-	sed -i 's|"rtl/|"$(ECO_REL)/src/rtl/|; s|"tb/|"$(ECO_REL)/src/tb/|' $(ECO)/src/design.json
+	sed -i 's|"rtl/|"$(ECO_REL)/src/rtl/|; s|"tb/|"$(ECO_REL)/src/tb/|' $(ECO)/src/design.json $(ECO)/src/design_125.json
 
 eco-synth: $(ECO)/synth/xrf_chip.v
 $(ECO)/synth/xrf_chip.v: $(ECO)/src/design.json tools/synth.tcl $(SDC_FLOW)
@@ -230,7 +230,7 @@ bench-grade:
 	signoff run $(GRADE_CFG) --only design,bench --out $(B)/signoff/bench_125
 
 # Timing of the chip's final layout against the grade's limits
-GRADE_CHECKS := lock,design,bench,corners,parasitics,sdc,constrained,exceptions,slack,clocks,electrical
+GRADE_CHECKS := lock,design,bench,crossings,corners,parasitics,sdc,constrained,exceptions,slack,clocks,electrical
 
 grade-timing: $(PNR)/6_final.def
 	signoff run $(GRADE_CFG) --only $(GRADE_CHECKS) -j $(THREADS) --out $(B)/signoff/xrf_chip_125

@@ -185,3 +185,51 @@ Bench runs are named by their ``test=`` argument.
        counted in ``OUTSIDE``. The statement of one count per event is
        limited to events whose two pixels both have banks.
      - test=lines
+
+The plan of the 125 MHz speed grade (design specification, section 13)
+was reviewed in the same way, against the release, the grade's limits and
+its work order. The cases found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - The testbench assumes a 10 ns core period. At 8 ns the input bus
+       gives an event every 10 core cycles, against a bound of 8. Core
+       edges fall 0.3 and 2.3 ns after some TCK edges, inside the BIST
+       request window, and one idle TCK cycle moves the phase by only
+       2 ns. ``clk_sys`` phases of 4 and 8 ns land on core edges. A bench
+       locked in that state could never pass the grade.
+     - high
+     - The event bound is the bus's 80 ns over the core period, and the
+       clock phases and the TCK edge of the BIST request are chosen from
+       the period, so that no core edge falls inside a window at either
+       rate. Every check at 10 ns stays as strict as before.
+     - all bench runs at 10 and 8 ns on the RTL; the chip's whole
+       sign-off again at 10 ns (run r17)
+   * - 17
+     - Shared constraints with only the clock period changed keep the
+       crossing and reset bounds at 10 ns. At 8 ns a Gray-coded pointer
+       may then skew by more than one core step, and ``rst_n`` no longer
+       clears both synchronizer stages in one cycle. The port and clock
+       limits cannot see it.
+     - high
+     - One core-period variable sets ``clk_core``, ``out_clk`` and every
+       bound of one core period. The exception table gives them at both
+       rates.
+     - sign-off ``sdc``, ``exceptions`` and ``crossings`` of both
+       configurations (run r16)
+   * - 18
+     - The metal fix is timed only at 100 MHz, but a revision-2 die is
+       sorted into either grade.
+     - medium
+     - The fix has a second configuration with the grade's limits and
+       the same frozen table and goals (``signoff/xrf_chip_eco_125.toml``).
+     - its timing at 8 ns in run r16; its whole sign-off once the grade
+       is closed

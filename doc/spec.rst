@@ -1115,3 +1115,150 @@ routed design in every mode at the slow and fast corners, and the power
 estimate of section 8.2 is replaced by the analysis of the routed design.
 The encoder path latency of section 6.2 is a budget that the RTL must meet
 and the testbench measures.
+
+13 Speed grade
+==============
+
+13.1 What changes
+-----------------
+
+The chip is also sold as a 125 MHz speed grade. The grade is the same die,
+sorted at test: one layout is signed off twice, at 100 MHz by
+``signoff/xrf_chip.toml`` against the chip's limits and at 125 MHz by
+``signoff/xrf_chip_125.toml`` against the grade's limits. Only the core
+clock changes. ``clk_core`` and the forwarded ``out_clk`` run at 8.0 ns,
+with a setup uncertainty of 0.24 ns (3%) and 0.05 ns for hold. The level,
+clocks, modes, ports, pad ring and die keep their names and sizes.
+
+The constraints take the core period from one variable,
+``CORE_PERIOD_NS``, which the grade's modes set to 8.0 and every other run
+leaves at 10 ns. It sets ``clk_core``, ``out_clk``, their setup
+uncertainty and every bound of one core period (section 11.1): the
+crossings between ``clk_sys`` and ``clk_core`` and between ``jtag_tck``
+and ``clk_core``, and the ``rst_n`` and ``jtag_trst_n`` bounds. These
+bounds must shrink with the period. At 8 ns a 10 ns crossing bound would
+let a Gray-coded pointer skew by more than one step of the receiving
+clock, and ``rst_n`` would no longer clear both synchronizer stages in one
+core cycle. The bound between ``clk_sys`` and ``jtag_tck`` stays at the
+20 ns sys period.
+
+13.2 What stays
+---------------
+
+``clk_sys`` (20 ns), ``jtag_tck`` (50 ns) and the scan clock (40 ns) keep
+their periods, and every port budget of section 5.7 stays in nanoseconds,
+because the pulse processors, the encoder, the SPI host, the TAP host and
+the receivers of the output bus are those of the 100 MHz chip. The output
+bus keeps 4 ns to its forwarded clock. The corners, the derates, the die,
+the hold-buffer limit and the IR rule (2% at 1.25 times the greater of
+shift and full-rate functional power, now at 125 MHz) are unchanged. The
+RTL, the pipeline of section 5.3 and every count in core cycles are the
+same, so the figures below that are given in cycles change only in time.
+The windows of the interface specification (section 3.1) are in
+nanoseconds and come from insertion delays and register timing, not from
+the period, so they hold at both rates.
+
+13.3 Figures at both rates
+--------------------------
+
+The figures that depend on the core period are listed below. Times after
+a reset or a request are counted from the pin edge named in the interface
+specification (sections 3.2 and 3.3), with the window of section 3.1 for
+edge 1.
+
+========================================  ==================  ==================
+Figure                                    100 MHz chip        125 MHz grade
+========================================  ==================  ==================
+``clk_core``, ``out_clk`` period          10 ns               8 ns
+Setup uncertainty of both                 0.30 ns             0.24 ns
+Bound of one core period (section 11.1)   10 ns               8 ns
+End of the zero pass, core edge 1,034     10.326 to           8.260 to
+after ``rst_n`` rises                     10.341 us           8.273 us
+Lane word refused when a byte is          10.326 us           8.260 us
+captured before
+Lane word accepted when its first byte    10.385 us           8.317 us
+is captured at or after
+End of a BIST refusal, core edge 13,347   133.47 us           106.78 us
+after the ``jtag_tck`` edge
+BIST run on the final netlist (13,363     133.63 us           106.90 us
+core cycles)
+Pixel record, 8,194 output cycles         81.94 us            65.55 us
+Shortest dwell, retire limit of 8,200     82.0 us             65.6 us
+core cycles
+Event spacing at the full input rate      8 core cycles       10 core cycles
+(80 ns)
+Encoder path budget ``L`` less            350 ns              280 ns
+``ENC_LATENCY``, 35 core cycles
+Longest encoder interval at long dwells   530 ns (26 sys      600 ns (30 sys
+with a 4-cycle encoder (section 6.2)      cycles)             cycles)
+Bound at the shortest dwell (section      1,020 ns            1,008 ns
+6.2), ``I + L + SPAN + P``
+Fraction shift of a 16 sys-cycle stamp    1 LSB               1.25 LSB
+offset at the shortest dwell (section 4)
+Logic depth after uncertainty, CLK to Q   8.92 ns             6.98 ns
+and setup (section 5.2)
+Output bus, time for CLK to Q, pads and   5.7 ns              3.76 ns
+skew (section 5.7)
+========================================  ==================  ==================
+
+At the full input rate a lane still takes every event that its bus
+delivers, since one event per 10 core cycles is slower than the one per
+cycle that the accumulator takes. The queue of correction records keeps
+its 16 entries and 6 spare cycles a pixel. Its work-off time shrinks with
+the period.
+
+13.4 Clock tree targets
+-----------------------
+
+The clock report's targets of section 2.4 at both rates are listed below.
+The ``clk_core`` skew target stays at 3% of the period. ``clk_sys`` keeps
+its period, so its target is not changed.
+
+=============================  ==============  ==============
+Figure                         100 MHz chip    125 MHz grade
+=============================  ==============  ==============
+``clk_core`` register skew     0.30 ns         0.24 ns
+``clk_sys`` register skew      0.30 ns         0.30 ns
+SRAM lead, each lane           0.60 to         0.90 to
+                               1.10 ns         1.10 ns
+=============================  ==============  ==============
+
+The SRAM lead window is derived again for 8 ns. At the slow corner the
+macro's clock to ``A_DOUT`` is 7.41 to 7.71 ns over the slews and loads of
+its table. With 5% on-chip variation the longest is 8.10 ns, and with the
+0.24 ns uncertainty and the 0.35 ns setup of the read-data register the
+read path needs 8.69 ns. It therefore needs 0.69 ns of lead, plus about
+0.04 ns of wire from ``A_DOUT`` to the register at the pins and about
+0.15 ns for the variation of the two clock branches below the point where
+they part (5% of about 1.5 ns each). The lower end is 0.90 ns, provided
+that the read-data registers of every slice are clocked no earlier than
+the lane's median register, from which the lead is measured. At 10 ns the
+same path had 2.31 ns to spare, and the lower end of 0.60 ns came from the
+input hold of section 5.5. The hold checks at 0.90 ns need
+1.03 + 0.05 - 0.90 = 0.18 ns, below the launch CLK to Q.
+
+The upper end is set by the paths into the macro's write side, which lose
+the lead. Their setup times at the slow corner are -1.08 to -0.38 ns on
+``B_DIN`` and ``B_BM``, -1.27 to -0.20 ns on the addresses, up to 0.85 ns
+on the memory and write enables and up to 0.46 ns on the read enables.
+The enables and addresses come straight from the address-stage registers,
+so even with 0.85 ns of setup they keep more than 5 ns at a 1.10 ns lead.
+The binding path is the same-bin loop of section 5.6 into ``B_DIN``. At
+8 ns and a 1.10 ns lead it has 8 - 1.10 - 0.24 + 0.38 - 0.15 = 6.89 ns for
+CLK to Q, logic and wire from a register clocked at the median, with the
+smallest setup credit and the branch variation counted. The design
+estimate of section 5.6 is about 4.3 ns of CLK to Q and logic, so the
+upper end stays at 1.10 ns and the loop keeps about 2.6 ns for wire and
+fanout, against 4.5 ns at 10 ns. Every figure of this section rests on
+the macro's Liberty model and is an estimate.
+
+13.5 Sign-off of the grade
+--------------------------
+
+The grade is judged by the same sign-off command and the same testbench
+as the chip. Its design description (``design_125.json``) gives
+``clk_core`` at 8 ns, so the testbench runs every test with an 8 ns core
+clock, and its limits give the retire time as at most 8,200 cycles and
+65.6 us and the event spacing as at most 10 core cycles. The metal fix of
+the chip (integration notes, section 9) is judged at both rates as well,
+because a die of either revision can be sorted into either grade.
