@@ -242,7 +242,7 @@ model:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing
+ci: ci-function ci-grade ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing
 
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(B)/signoff/function

@@ -217,7 +217,9 @@ With the nominal clocks, clk_core edge 1,034 comes 10.326 us to 10.341 us
 after ``rst_n`` rises. A word with any byte captured before 10.326 us is
 therefore refused, and a word whose first byte is captured 10.385 us or
 more after ``rst_n`` rises is accepted unless its FIFO is full. The
-framing rules of the table in section 3.2 still apply.
+framing rules of the table in section 3.2 still apply. With the 8 ns core
+clock of the 125 MHz grade the same edges come 8.260 us to 8.273 us, 8.260
+us and 8.317 us after ``rst_n`` rises (design specification, section 13).
 
 3.4 After ``jtag_trst_n``
 -------------------------

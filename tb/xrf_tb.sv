@@ -108,6 +108,7 @@ module xrf_tb;
   int          seed;
   real         core_period_ns;
   real         sys_phase_ns;
+  bit          sys_phase_found;
   int          watchdog_us;
   int          error_count;
   bit          checks_armed;
@@ -145,12 +146,24 @@ module xrf_tb;
       spectrum[lane] = new(lane);
     end
 
-    // Asynchronous sys phase, never on a core edge
-    sys_phase_ns = 0.3 + 0.1 * real'(random.range(0, 46)) + (random.chance(50) ? 5.0 : 0.0);
-
     core_period_ps = 2 * longint'(core_period_ns * 500.0);
     core_first_ps  = 1000 + core_period_ps / 2;
-    sys_first_ps   = 1000 + longint'(sys_phase_ns * 1000.0);
+
+    // Asynchronous sys phase. The two draws index the phases that the period
+    // allows, which at 10 ns are those of the 100 MHz grade in the same
+    // order, so every seed keeps its traffic there.
+    begin
+      int     step;
+      int     half;
+      longint phase;
+      step  = random.range(0, 46);
+      half  = random.chance(50) ? 1 : 0;
+      phase = sys_phase_from_draw(step + 47 * half);
+      sys_phase_found = phase >= 0;
+      sys_first_ps    = 1000 + (sys_phase_found ? phase : 300);
+    end
+    sys_phase_ns = real'(sys_first_ps - 1000) / 1000.0;
+    tck_start_ps = choose_tck_start();
   end
 
   initial begin
@@ -177,7 +190,8 @@ module xrf_tb;
   initial begin
     jtag_tck    = 1'b0;
     tck_running = 1'b1;
-    #3.7;
+    #1;
+    #(real'(tck_start_ps) / 1000.0 - 1.0);
     forever begin
       #25.0;
       if (tck_running || jtag_tck) begin
@@ -242,6 +256,7 @@ module xrf_tb;
   longint core_first_ps;
   longint core_period_ps;
   longint sys_first_ps;
+  longint tck_start_ps;
   longint release_ps;
 
   // Sys edges that carry a refusal, numbered as sys_edges counts them. A byte
@@ -385,6 +400,134 @@ module xrf_tb;
     return refusal.first_min == refusal.first_max && refusal.last_min == refusal.last_max;
   endfunction
 
+  // ===========================================================================
+  // Clock phases from the core period
+  // ===========================================================================
+
+  localparam longint PHASE_STEP_PS  = 100;
+  localparam int     PHASE_DRAWS    = 94;
+  localparam longint REFUSAL_WINDOW = 3500;
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint rest;
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
+
+  // Number of different offsets of the clk_sys edges from the clk_core edges
+  function automatic longint sys_offsets();
+    return core_period_ps / gcd(SYS_PERIOD_PS, core_period_ps);
+  endfunction
+
+  // An allowed phase keeps every clk_sys edge at least 0.3 ns after and
+  // 0.1 ns before each clk_core edge, rising or falling. Where the sys edges
+  // fall at more than one offset from the core edges (8 ns), it also keeps
+  // them out of the lane refusal window, so every end of a refusal is exact.
+  // At 10 ns the bench instead moves a release or a BIST request by one
+  // core period to the clk_core edge that the window leaves exact.
+  function automatic bit sys_phase_allowed(longint first_ps);
+    longint half;
+    half = core_period_ps / 2;
+    for (longint k = 0; k < sys_offsets(); k++) begin
+      longint offset;
+      offset = (first_ps + k * SYS_PERIOD_PS - core_first_ps) % core_period_ps;
+      if (offset < 0) begin
+        offset += core_period_ps;
+      end
+      if (offset % half < 300 || half - offset % half < 100) begin
+        return 1'b0;
+      end
+      if (sys_offsets() > 1 && offset <= REFUSAL_WINDOW) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Phase in ps for a draw of 0 to 93, or -1 when the period allows none
+  function automatic longint sys_phase_from_draw(int draw);
+    longint allowed [$];
+    for (longint phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      if (sys_phase_allowed(1000 + phase)) begin
+        allowed.push_back(phase);
+      end
+    end
+    if (allowed.size() == 0) begin
+      return -1;
+    end
+    return allowed[(draw * allowed.size()) / PHASE_DRAWS];
+  endfunction
+
+  // The first rising TCK edge comes 2.7 ns after a clk_core edge. At 10 ns
+  // this holds for every TCK edge and keeps them all out of the request
+  // window.
+  function automatic longint choose_tck_start();
+    longint first_rise;
+    first_rise = core_first_ps + 2700;
+    while (first_rise - TCK_PERIOD_PS / 2 < 1000) begin
+      first_rise += core_period_ps;
+    end
+    return first_rise - TCK_PERIOD_PS / 2;
+  endfunction
+
+  function automatic bit request_window_clear(longint request_ps);
+    return core_edge_from(request_ps - 1000) > request_ps + 2500;
+  endfunction
+
+  function automatic bit bist_request_exact(longint request_ps);
+    return request_window_clear(request_ps) && refusal_exact(refusal_of_bist(request_ps));
+  endfunction
+
+  // Release point after a clk_sys edge: 7 ns when that clears the windows
+  // of both clocks, else the clear point with the widest margin
+  function automatic longint release_point(longint edge_ps);
+    longint best;
+    longint best_margin;
+    if (release_margin(edge_ps + 7000) > 0) begin
+      return 7000;
+    end
+    best        = -1;
+    best_margin = 0;
+    for (longint offset = 7000; offset < SYS_PERIOD_PS - 1000; offset += 50) begin
+      longint margin;
+      margin = release_margin(edge_ps + offset);
+      if (margin > best_margin) begin
+        best        = offset;
+        best_margin = margin;
+      end
+    end
+    return best;
+  endfunction
+
+  // Reason why the bench cannot keep its predictions exact at this period
+  function automatic string period_problem();
+    longint reference;
+    bit     found;
+    if (!sys_phase_found) begin
+      return $sformatf("no clk_sys phase keeps every clk_sys edge out of the lane refusal window at a %0.3f ns core period",
+                       core_period_ns);
+    end
+    reference = sys_first_ps + 100 * SYS_PERIOD_PS;
+    for (longint k = 0; k < sys_offsets(); k++) begin
+      if (release_point(reference + k * SYS_PERIOD_PS) < 0) begin
+        return $sformatf("no rst_n release point clears the windows of both clocks at a %0.3f ns core period",
+                         core_period_ns);
+      end
+    end
+    found = 1'b0;
+    for (int idle = 0; idle < 8; idle++) begin
+      found |= bist_request_exact(tck_start_ps + TCK_PERIOD_PS / 2 + (100 + idle) * TCK_PERIOD_PS);
+    end
+    if (!found) begin
+      return $sformatf("no TCK edge gives exact BIST refusal edges at a %0.3f ns core period", core_period_ns);
+    end
+    return "";
+  endfunction
+
   // Fate of a word whose four bytes are captured from a given sys edge on
   function automatic word_fate_e refusal_fate(longint first_edge);
     bit open;
@@ -406,7 +549,9 @@ module xrf_tb;
 
   typedef enum int {GEN_OFF, GEN_FULL, GEN_RANDOM, GEN_BURST, GEN_FREE} generator_e;
 
-  // A word with start_edge set sends its first byte at that sys edge
+  // A word with start_edge set sends its first byte at that sys edge. One
+  // with leave_count set is logged for the model as arriving at that count,
+  // the count at which the reorder window releases it.
   typedef struct {
     int         energy;
     int         latency;
@@ -415,6 +560,7 @@ module xrf_tb;
     int         gap_before;
     int         cut_after;
     longint     start_edge;
+    longint     leave_count;
   } word_plan_t;
 
   word_plan_t  lane_queue [LANES][$];
@@ -455,6 +601,7 @@ module xrf_tb;
     plan.stamp       = 0;
     plan.cut_after   = 0;
     plan.start_edge  = 0;
+    plan.leave_count = 0;
     case (lane_mode[lane])
       GEN_FULL: begin
         plan.gap_before = 0;
@@ -582,7 +729,8 @@ module xrf_tb;
     if (lane_position[lane] == 3) begin
       if (!lane_ignored[lane]) begin
         lane_log(lane, (lane_word_fate[lane] == WORD_ACCEPT) ? lane_fate[lane] : lane_word_fate[lane],
-                 lane_word[lane].energy, lane_word[lane].stamp, lane_arrival[lane]);
+                 lane_word[lane].energy, lane_word[lane].stamp,
+                 (lane_word[lane].leave_count != 0) ? lane_word[lane].leave_count : lane_arrival[lane]);
       end
       lane_busy[lane] = 1'b0;
     end else begin
@@ -1019,17 +1167,28 @@ module xrf_tb;
   endtask
 
   // The edge that leaves Update-DR comes six TCK edges after the
-  // instruction. When a run is expected and a window of the refusal would
-  // leave its edges open, one idle cycle moves it by 50 ns, which puts core
-  // edges 3 and 13,347 on the other clk_core edge of the clk_sys period.
+  // instruction. When a run is expected, idle cycles move that edge by 50 ns
+  // each until no clk_core edge lies in its request window and the refusal
+  // edges are exact. At 10 ns one cycle puts core edges 3 and 13,347 on the
+  // other clk_core edge of the clk_sys period. At 8 ns one cycle moves the
+  // request by 2 ns against the clk_core edges, and two may be needed.
   task automatic bist_request(output logic captured_request, input bit runs);
     logic [3:0]  captured;
     logic [31:0] value;
     bit          unused;
+    int          idle;
     tap_instruction(IR_BIST_RUN, captured);
-    if (runs && !refusal_exact(refusal_of_bist(now_ps() + 6 * TCK_PERIOD_PS))) begin
-      tap_step(1'b0, 1'b0, unused);
+    idle = 0;
+    if (runs) begin
+      while (idle < 8 && !bist_request_exact(now_ps() + (6 + idle) * TCK_PERIOD_PS)) begin
+        idle++;
+      end
+      if (idle == 8) begin
+        fail("bench: no TCK edge within eight idle cycles gives exact BIST refusal edges");
+        idle = 0;
+      end
     end
+    repeat (idle) tap_step(1'b0, 1'b0, unused);
     tap_shift(1'b0, 1, 32'h1, value);
     captured_request = value[0];
     if (runs) begin
@@ -1042,13 +1201,13 @@ module xrf_tb;
     end
   endtask
 
-  task automatic bist_wait_done(int limit_us, output logic [13:0] status);
+  task automatic bist_wait_done(int limit_cycles, output logic [13:0] status);
     real start;
     start = $realtime;
     do begin
       wait_us(5.0);
       bist_status(status);
-    end while (!status[0] && $realtime - start < limit_us * 1000.0);
+    end while (!status[0] && $realtime - start < real'(limit_cycles) * core_period_ns);
   endtask
 
   // ===========================================================================
@@ -1250,13 +1409,26 @@ module xrf_tb;
     end
   endtask
 
-  // rst_n low for a given number of sys cycles, released mid-cycle
-  task automatic chip_reset(int sys_cycles, bit checked);
+  // rst_n low for a given number of sys cycles, asserted and released at
+  // the same point of the sys cycle
+  task automatic chip_reset_low(int sys_cycles, output real offset_ns);
+    longint offset;
     @(posedge clk_sys);
-    #7.0;
+    offset = release_point(now_ps() + sys_cycles * SYS_PERIOD_PS);
+    if (offset < 0) begin
+      fail("bench: no rst_n release point clears the windows of both clocks");
+      offset = 7000;
+    end
+    offset_ns = real'(offset) / 1000.0;
+    #(offset_ns);
     chip_reset_assert();
     repeat (sys_cycles) @(posedge clk_sys);
-    #7.0;
+  endtask
+
+  task automatic chip_reset(int sys_cycles, bit checked);
+    real offset_ns;
+    chip_reset_low(sys_cycles, offset_ns);
+    #(offset_ns);
     chip_reset_release(checked);
   endtask
 
@@ -1316,12 +1488,18 @@ module xrf_tb;
     wait_zero_pass();
   endtask
 
+  // The read samples STATUS about 61 sys cycles after it starts. The wait
+  // leaves those out, so zeroing is sampled about 1,122 clk_core periods
+  // after the release at every core period.
+  localparam int ZERO_CHECK_CYCLES = 1122;
+  localparam int SPI_SAMPLE_CYCLES = 61;
+
   task automatic wait_zero_pass();
     int status;
-    wait_us(10.0);
+    #(real'(ZERO_CHECK_CYCLES) * core_period_ns - real'(SPI_SAMPLE_CYCLES * SYS_PERIOD_PS) / 1000.0);
     read_status(status);
     if (status[STATUS_ZEROING]) begin
-      fail("STATUS.zeroing still high 16 us after reset");
+      fail($sformatf("STATUS.zeroing still high %0d clk_core periods after rst_n", ZERO_CHECK_CYCLES));
     end
   endtask
 
@@ -1473,6 +1651,16 @@ module xrf_tb;
   // Shared scan pieces
   // ===========================================================================
 
+  // Sys cycles that span a number of clk_core periods
+  function automatic int core_to_sys(int core_cycles);
+    return int'(real'(core_cycles) * core_period_ns * 1000.0 / real'(SYS_PERIOD_PS));
+  endfunction
+
+  // Shortest dwell of 8,200 core cycles, 4,100 sys cycles at 10 ns
+  function automatic int shortest_dwell();
+    return core_to_sys(8200);
+  endfunction
+
   // Forward line at pitch counts per pixel; dwell in sys cycles per pixel
   task automatic scan_line(int pitch, int origin, int dwell_fast, int dwell_slow, int end_pixel_x16);
     stage_move_to(origin + pitch, pitch, dwell_fast);
@@ -1604,6 +1792,11 @@ module xrf_tb;
   // Sustained workload at the full input rate
   // ---------------------------------------------------------------------------
 
+  // One event every four sys cycles at the full rate, in core cycles
+  function automatic real event_bound();
+    return 80.0 / core_period_ns;
+  endfunction
+
   task automatic report_figures();
     int  busiest;
     real event_cycles;
@@ -1620,8 +1813,8 @@ module xrf_tb;
     if (retire_cycles_max > 8200 || retire_cycles_max < RECORD_HALFWORDS) begin
       fail($sformatf("retire_cycles %0d outside %0d to 8200", retire_cycles_max, RECORD_HALFWORDS));
     end
-    if (event_cycles > 8.001) begin
-      fail($sformatf("event_cycles %0.2f above 8", event_cycles));
+    if (event_cycles > event_bound() + 0.001) begin
+      fail($sformatf("event_cycles %0.2f above %0.2f", event_cycles, event_bound()));
     end
   endtask
 
@@ -1645,7 +1838,7 @@ module xrf_tb;
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     sys_wait(100);
-    scan_line(256, 0, 500, 4100, 5 * 16);
+    scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
     lanes_stop();
     wait_us(3.0);
     snapshot_all(counts);
@@ -1690,6 +1883,8 @@ module xrf_tb;
       plan.stamp       = crossing - 1 - 7 * i;
       plan.gap_before  = 1;
       plan.cut_after   = 0;
+      plan.start_edge  = 0;
+      plan.leave_count = 0;
       lane_queue[lane].push_back(plan);
     end
     wait_lane_idle(lane);
@@ -1727,7 +1922,7 @@ module xrf_tb;
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     fork
-      scan_line(256, 0, 500, 4100, 5 * 16);
+      scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
       late_injector();
     join
     lanes_stop();
@@ -1739,6 +1934,90 @@ module xrf_tb;
                    corrections_per_lane[1], corrections_per_lane[2], corrections_per_lane[3]));
     if (corrections_per_lane[0] == 0) begin
       fail("no correction record for the late lane 0 events in bin 0");
+    end
+
+    chip_reset(4, 1'b1);
+    wait_zero_pass();
+    full_window_older();
+  endtask
+
+  // Section 7.1: every lane holds A, B, C and D, stamped less than SPAN
+  // before the newest sample, and then receives E, older than all four. A
+  // leaves as E is placed and is bracketed, since its pair is among the last
+  // four samples. E stays in the window as its oldest event and leaves by
+  // SPAN two samples later, when its pair has left the last four, so it is
+  // OLD, and so are B, C and D, which leave by SPAN four samples later. A
+  // design that passes E straight through counts E's bin instead of A's, and
+  // one that releases the newest event counts D's.
+  task automatic full_window_older();
+    localparam int INTERVAL = 64;
+    localparam int SPAN     = 256;
+    int        base;
+    longint    newest;
+    longint    stamp [5];
+    longint    leave [5];
+    snapshot_t counts;
+
+    base = records.size();
+    stage_place(-384);
+    standard_setup(4, SPAN, 6, INTERVAL);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    stage_move_to(128, 256, 500);
+    sys_wait(5 * INTERVAL);
+
+    // Just after a sample completes, its stamp is the newest
+    while (ts_now != enc_last_count + enc_transfer + 2) begin
+      sys_wait(1);
+    end
+    newest = enc_last_count;
+
+    // A to D, then E, in bins 100 to 500 plus ten times the lane. E completes
+    // at newest + 29 and leaves by SPAN at the sample stamped newest + 128, B
+    // to D at the one stamped newest + 256.
+    stamp = '{newest - 2 * INTERVAL + 5, newest - INTERVAL + 5, newest - INTERVAL + 9, newest - INTERVAL + 13,
+              newest - 3 * INTERVAL + 5};
+    leave = '{newest + 29, newest + 4 * INTERVAL + 6, newest + 4 * INTERVAL + 6, newest + 4 * INTERVAL + 6,
+              newest + 2 * INTERVAL + 6};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 5; i++) begin
+        word_plan_t plan;
+        plan             = fixed_word(400 * (i + 1) + 40 * lane, 0, 0);
+        plan.fixed_stamp = 1'b1;
+        plan.stamp       = stamp[i];
+        plan.leave_count = leave[i];
+        lane_queue[lane].push_back(plan);
+      end
+    end
+    wait_lanes_idle();
+    while (ts_now < newest + 4 * INTERVAL + 40) begin
+      sys_wait(1);
+    end
+
+    // A flush records pixels 0 and 1
+    control_write(1'b1, 1'b1, 1'b0, 1'b0);
+    wait_records(base + 2, 400);
+    check_status_bits(32'h0006, 32'h0004, "map done after the full-window case");
+    control_write(1'b0, 1'b0, 1'b0, 1'b0);
+    snapshot_all(counts);
+    check_corrected(counts);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int leaving;
+      int placed;
+      if (counts.values[lane][CNT_OLD] != 4) begin
+        fail($sformatf("full window: lane %0d OLD %0d, expected 4 (B, C, D and the older E)", lane,
+                       counts.values[lane][CNT_OLD]));
+      end
+      leaving = 0;
+      placed  = 0;
+      for (int pixel = 0; pixel < 2 && base + pixel < records.size(); pixel++) begin
+        leaving += records[base + pixel].words[lane * BINS + bin_of(400 + 40 * lane)];
+        placed  += records[base + pixel].words[lane * BINS + bin_of(2000 + 40 * lane)];
+      end
+      if (leaving != 256 || placed != 0) begin
+        fail($sformatf("full window: lane %0d holds %0d units of A and %0d of E in pixels 0 and 1, expected 256 and 0",
+                       lane, leaving, placed));
+      end
     end
   endtask
 
@@ -1757,7 +2036,7 @@ module xrf_tb;
     lane_set(3, GEN_RANDOM, 4, 24, 10, 60);
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
-    scan_line(256, 0, 2000, 4100, 5 * 16);
+    scan_line(256, 0, 2000, shortest_dwell(), 5 * 16);
     lanes_stop();
     wait_us(3.0);
     snapshot_all(counts);
@@ -1782,7 +2061,7 @@ module xrf_tb;
 
     // Two lines with the return travel between them
     for (int line = 0; line < 2; line++) begin
-      scan_line(256, 0, 500, 4100, 4 * 16 + 8);
+      scan_line(256, 0, 500, shortest_dwell(), 4 * 16 + 8);
       stage_move_to(-768, 256, 250);
       wait_records(4 * (line + 1), 400);
       wait_us(5.0);
@@ -1793,7 +2072,7 @@ module xrf_tb;
     control_write(1'b0, 1'b0, 1'b0, 1'b0);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     stage_move_to(256, 256, 500);
-    stage_move_to(384, 256, 4100);
+    stage_move_to(384, 256, shortest_dwell());
     lanes_stop();
     wait_us(3.0);
     check_status_bits(32'h0002, 32'h0002, "line running before the flush");
@@ -1815,7 +2094,7 @@ module xrf_tb;
     lanes_set(GEN_RANDOM, 4, 24, 6, 30);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     stage_move_to(256, 256, 500);
-    stage_move_to(384, 256, 4100);
+    stage_move_to(384, 256, shortest_dwell());
     while (!(out_in_record && out_is_pixel)) begin
       sys_wait(1);
     end
@@ -1838,7 +2117,7 @@ module xrf_tb;
     lanes_set(GEN_RANDOM, 4, 24, 6, 30);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     for (int line = 0; line < 2; line++) begin
-      scan_line(256, 0, 500, 4100, 4 * 16 + 8);
+      scan_line(256, 0, 500, shortest_dwell(), 4 * 16 + 8);
       stage_move_to(-768, 256, 250);
       wait_records(14 + 4 * (line + 1), 400);
       wait_us(5.0);
@@ -1886,7 +2165,7 @@ module xrf_tb;
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     fork
-      scan_line(3001, 6000000, 500, 4100, 5 * 16);
+      scan_line(3001, 6000000, 500, shortest_dwell(), 5 * 16);
       config_during_scan();
     join
     lanes_stop();
@@ -1952,7 +2231,7 @@ module xrf_tb;
     queue_stream(3, bist_refusal.last_min + 3, 1, 1);
     queue_stream(2, bist_refusal.last_min + 4, 1, 1);
     queue_stream(0, bist_refusal.last_min + 5, 1, 1);
-    bist_wait_done(400, status);
+    bist_wait_done(40000, status);
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "first BIST run");
     wait_lanes_idle();
     wait_us(12.0);
@@ -1967,7 +2246,7 @@ module xrf_tb;
     if (status[0] !== 1'b0) begin
       fail("BIST_STATUS.done not cleared by the Update-DR of BIST_RUN");
     end
-    bist_wait_done(400, status);
+    bist_wait_done(40000, status);
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "second BIST run");
     wait_us(12.0);
 
@@ -2002,7 +2281,7 @@ module xrf_tb;
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     fork
-      scan_line(256, 0, 500, 4100, 5 * 16);
+      scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
       begin
         while (stage_x(ts_now) < 300) begin
           sys_wait(10);
@@ -2042,6 +2321,7 @@ module xrf_tb;
     plan.gap_before  = gap;
     plan.cut_after   = cut;
     plan.start_edge  = 0;
+    plan.leave_count = 0;
     return plan;
   endfunction
 
@@ -2095,7 +2375,7 @@ module xrf_tb;
     lanes_set(GEN_RANDOM, 4, 24, 6, 30);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     stage_move_to(-128, 256, 500);
-    stage_move_to(-40, 256, 4100);
+    stage_move_to(-40, 256, shortest_dwell());
     lanes_stop();
     sys_wait(100);
     check_status_bits(1 << STATUS_ENC_GAP, 0, "no encoder gap yet");
@@ -2186,12 +2466,7 @@ module xrf_tb;
 
     lanes_stop();
     spi_hold();
-    @(posedge clk_sys);
-    #7.0;
-    chip_reset_assert();
-    repeat (4) @(posedge clk_sys);
-    #7.0;
-    chip_reset_release(1'b1);
+    chip_reset(4, 1'b1);
     lane_queue[0].push_back(edge_word(3500, 4));
     lane_queue[1].push_back(edge_word(3510, 3));
     lane_queue[1].push_back(edge_word(3520, 8));
@@ -2306,34 +2581,53 @@ module xrf_tb;
   endtask
 
   // Release offsets after a clk_sys edge, clear of the rst_n windows of both
-  // clocks: a pair one clk_core period apart, which puts core edge 1,034 on
-  // each clk_core edge of the clk_sys period, and two more
+  // clocks: a pair one clk_core period apart, which moves core edge 1,034 by
+  // one clk_core edge against the clk_sys edges, and two more. The offsets
+  // span the time after which the edges of both clocks repeat (one clk_sys
+  // period at 10 ns, two at 8 ns), and each class of offsets puts edge 1 on
+  // one of the clk_core edges of that span.
+  function automatic longint offset_span();
+    return SYS_PERIOD_PS * sys_offsets();
+  endfunction
+
+  function automatic int offset_class(longint t);
+    return int'(((core_edge_from(t + 1000) - core_first_ps) / core_period_ps) % (offset_span() / core_period_ps));
+  endfunction
+
   function automatic void choose_offsets(ref longint offsets [$]);
     localparam longint STEP = 50;
     longint reference;
+    longint span;
+    int     classes;
     longint pair;
     longint pair_margin;
-    longint centre [2];
-    longint centre_margin [2];
-    longint low [2];
-    longint high [2];
+    longint centre [];
+    longint centre_margin [];
+    longint low [];
+    longint high [];
     int     pair_class;
     int     wide;
 
     reference   = sys_first_ps + 100 * SYS_PERIOD_PS;
+    span        = offset_span();
+    classes     = int'(span / core_period_ps);
+    centre        = new[classes];
+    centre_margin = new[classes];
+    low           = new[classes];
+    high          = new[classes];
     pair        = 0;
     pair_margin = 0;
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < classes; c++) begin
       centre[c]        = 0;
       centre_margin[c] = 0;
-      low[c]           = SYS_PERIOD_PS;
+      low[c]           = span;
       high[c]          = 0;
     end
-    for (longint offset = 0; offset < SYS_PERIOD_PS; offset += STEP) begin
+    for (longint offset = 0; offset < span; offset += STEP) begin
       longint margin;
       int     c;
       margin = release_margin(reference + offset);
-      c      = int'(((core_edge_from(reference + offset + 1000) - core_first_ps) / core_period_ps) % 2);
+      c      = offset_class(reference + offset);
       if (margin > 0) begin
         low[c]  = (offset < low[c]) ? offset : low[c];
         high[c] = (offset > high[c]) ? offset : high[c];
@@ -2342,7 +2636,7 @@ module xrf_tb;
           centre[c]        = offset;
         end
       end
-      if (offset + core_period_ps < SYS_PERIOD_PS) begin
+      if (offset + core_period_ps < span) begin
         longint second;
         second = release_margin(reference + offset + core_period_ps);
         if (margin > pair_margin && second > pair_margin) begin
@@ -2358,15 +2652,44 @@ module xrf_tb;
     offsets.delete();
     offsets.push_back(pair);
     offsets.push_back(pair + core_period_ps);
-    pair_class = int'(((core_edge_from(reference + pair + 1000) - core_first_ps) / core_period_ps) % 2);
-    if (window_distance(centre[pair_class], pair - 500, pair + 500) > 0 &&
-        window_distance(centre[1 - pair_class], pair + core_period_ps - 500, pair + core_period_ps + 500) > 0) begin
-      offsets.push_back(centre[0]);
-      offsets.push_back(centre[1]);
-    end else begin
-      wide = (high[0] - low[0] >= high[1] - low[1]) ? 0 : 1;
-      offsets.push_back(low[wide] + ((high[wide] - low[wide]) / 4) / STEP * STEP);
-      offsets.push_back(low[wide] + ((3 * (high[wide] - low[wide])) / 4) / STEP * STEP);
+    pair_class = offset_class(reference + pair);
+
+    // Two classes: the centre of each, or quarter points of the wider class
+    // when a centre sits on the pair
+    if (classes == 2) begin
+      if (window_distance(centre[pair_class], pair - 500, pair + 500) > 0 &&
+          window_distance(centre[1 - pair_class], pair + core_period_ps - 500, pair + core_period_ps + 500) > 0) begin
+        offsets.push_back(centre[0]);
+        offsets.push_back(centre[1]);
+      end else begin
+        wide = (high[0] - low[0] >= high[1] - low[1]) ? 0 : 1;
+        offsets.push_back(low[wide] + ((high[wide] - low[wide]) / 4) / STEP * STEP);
+        offsets.push_back(low[wide] + ((3 * (high[wide] - low[wide])) / 4) / STEP * STEP);
+      end
+      return;
+    end
+
+    // More classes: the centres of the two widest-margin classes that the
+    // pair leaves out
+    for (int i = 0; i < 2; i++) begin
+      int best;
+      best = -1;
+      for (int c = 0; c < classes; c++) begin
+        if (c == pair_class || c == (pair_class + 1) % classes || centre_margin[c] == 0) begin
+          continue;
+        end
+        if (offsets.size() == 3 && offset_class(reference + offsets[2]) == c) begin
+          continue;
+        end
+        if (best < 0 || centre_margin[c] > centre_margin[best]) begin
+          best = c;
+        end
+      end
+      if (best < 0) begin
+        fail("bench: fewer than four rst_n release classes clear the windows");
+        return;
+      end
+      offsets.push_back(centre[best]);
     end
   endfunction
 
@@ -2388,6 +2711,9 @@ module xrf_tb;
     #7.0;
     chip_reset_assert();
     repeat (5) @(posedge clk_sys);
+    while ((now_ps() - sys_first_ps) % offset_span() != 0) begin
+      @(posedge clk_sys);
+    end
     #(real'(offset) / 1000.0);
     chip_reset_release(1'b1);
 
@@ -2436,10 +2762,14 @@ module xrf_tb;
     if (exact_runs == 0) begin
       fail("bench: no rst_n release of the sweep gives an exact end of the refusal");
     end
+    if (sys_offsets() > 1 && exact_runs != offsets.size()) begin
+      fail("bench: a release of the sweep leaves the end of the refusal open with every clk_sys edge outside the window");
+    end
   endtask
 
   task automatic test_resets();
     snapshot_t   counts;
+    real         offset_ns;
     bit          exact [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
     bring_up();
@@ -2483,14 +2813,11 @@ module xrf_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_mode[lane] = GEN_FREE;
     end
-    @(posedge clk_sys);
-    #7.0;
-    chip_reset_assert();
-    repeat (4) @(posedge clk_sys);
+    chip_reset_low(4, offset_ns);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_free_phase[lane] = lane;
     end
-    #7.0;
+    #(offset_ns);
     chip_reset_release(1'b1);
     wait_us(14.0);
     lanes_set(GEN_FULL, 4, 24, 0, 0);
@@ -2537,7 +2864,7 @@ module xrf_tb;
 
     tap_reset();
     bist_request(request, 1'b1);
-    bist_wait_done(400, status);
+    bist_wait_done(40000, status);
     expect_bist(status, 1'b1, 1'b0, 12'hFFF, "BIST run before the empty map");
     chip_reset(4, 1'b1);
     wait_zero_pass();
@@ -2569,7 +2896,7 @@ module xrf_tb;
     first_correction = corrections.size();
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
     stage_move_to(-32, 256, 500);
-    stage_move_to(5 * 256 + 32, 256, 4600);
+    stage_move_to(5 * 256 + 32, 256, shortest_dwell() + 500);
     lanes_stop();
     lane_fixed_energy[0] = -1;
     wait_records(base + 5, 400);
@@ -2594,7 +2921,7 @@ module xrf_tb;
     lanes_set(GEN_RANDOM, 4, 24, 6, 30);
     sys_wait(200);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
-    scan_line(256, 0, 500, 4100, 5 * 16);
+    scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
     check_status_bits(32'h0002, 32'h0000, "line 0 past its last centre");
     control_write(1'b0, 1'b0, 1'b0, 1'b0);
     wait_records(base + 4, 400);
@@ -2603,7 +2930,7 @@ module xrf_tb;
 
     stage_move_to(-384, 256, 250);
     control_write(1'b1, 1'b0, 1'b0, 1'b0);
-    scan_line(256, 0, 500, 4100, 5 * 16);
+    scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
     wait_records(base + 8, 400);
     control_write(1'b0, 1'b0, 1'b0, 1'b0);
     lanes_stop();
@@ -2714,7 +3041,7 @@ module xrf_tb;
     while (records.size() < base + 1 || !out_in_record) begin
       sys_wait(1);
     end
-    sys_wait(3150);
+    sys_wait(core_to_sys(6300));
 
     burst_first = corrections.size();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2733,7 +3060,7 @@ module xrf_tb;
     while (records.size() < base + 2 || !(out_in_record && out_is_pixel)) begin
       sys_wait(1);
     end
-    sys_wait(3150);
+    sys_wait(core_to_sys(6300));
 
     for (int lane = 0; lane < LANES; lane++) begin
       lane_retired_below[lane] = 2;
@@ -2831,8 +3158,9 @@ module xrf_tb;
   endtask
 
   // Pixels 0 and 1 pass at 500 sys cycles, so pixel 3 finds bank 0 still
-  // sweeping pixel 0, and at the 4,100-cycle dwell after them every later
-  // assignment up to pixel 6 stays pending for about 3,400 sys cycles.
+  // sweeping pixel 0, and at the shortest dwell after them every later
+  // assignment up to pixel 6 stays pending for about 3,400 sys cycles at
+  // 10 ns and 2,800 at 8 ns.
   task automatic retire_pending();
     int        base;
     snapshot_t counts;
@@ -2845,7 +3173,7 @@ module xrf_tb;
     fork
       begin
         stage_move_to(2 * 256 + 8, 256, 500);
-        stage_move_to(7 * 256 + 32, 256, 4100);
+        stage_move_to(7 * 256 + 32, 256, shortest_dwell());
       end
       pending_injector();
     join
@@ -2875,10 +3203,16 @@ module xrf_tb;
   endtask
 
   initial begin
+    string problem;
     error_count  = 0;
     checks_armed = 1'b0;
     #2.0;
     note($sformatf("test %s seed %0d core period %0.3f ns sys phase %0.1f ns", test_name, seed, core_period_ns, sys_phase_ns));
+    problem = period_problem();
+    if (problem != "") begin
+      fail({"bench: unsupported core period, ", problem});
+      finish();
+    end
     case (test_name)
       "model":    test_model();
       "workload": test_workload();
