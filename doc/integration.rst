@@ -218,6 +218,11 @@ of two the throughput limits of the design specification (section 6)
 assume. ``jtag_tck`` may run at any rate up to 20 MHz and may be stopped
 between scans.
 
+A 125 MHz grade of the same die, with ``clk_core`` at 8 ns and every other
+clock as above, is being closed (design specification, section 13). It is
+not released. Until its own sign-off passes, every die is specified at
+100 MHz only.
+
 4 Power-up and resets
 =====================
 

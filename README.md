@@ -33,6 +33,22 @@ the final layout, which corrected one of them (section 3.1). Release 1.2
 (commit `5a213c1`, run r14, signed off) stays buildable from its commit: a
 rebuild of it for r15 gave its routed DEF byte for byte.
 
+Since release 1.3 the testbench serves both core rates and the
+constraints take the core period as a variable, with no change to the RTL
+or the layout. Release run r17 (`runs/r17_release.rst`) of commit
+`dffcc5c`, which holds that bench, gave `SIGNOFF PASS` for `xrf_chip` and
+`xrf_chip_eco` again, on the routed DEF of r15 byte for byte. Release 1.3
+stays the design's release.
+
+**A 125 MHz speed grade of the same die is in work, not signed off**
+(design specification, section 13). It is judged by
+`signoff/xrf_chip_125.toml` against its own locked limits (`clk_core` and
+`out_clk` at 8 ns). On the r15 layout the bench passes all twelve runs at
+8 ns, and setup at the slow corner misses on 54 endpoints, worst
+-0.273 ns, in the interpolators, the encoder port, the rotation unit and
+the SRAM read and write paths; hold and every other timing item pass
+(run r16, `runs/r16_grade_start.rst`, with its closure plan).
+
 ## Targets and results
 
 Every figure below comes from run r15, which built the chip and the fix,
@@ -50,7 +66,7 @@ check. Figures of other runs are marked.
 | Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times 129.8 mW (functional, above shift): VDD 0.90%, VSS 1.37%; sign-off `ir` 0.72% at the 85.1 mW workload | r15 |
 | Utilization | 56%, square core | 56.94% of a 2,872.8 um square core (cells 1.529 mm2, macros 3.170 mm2) | r15 |
 | Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die (sign-off `goals`) | r15 |
-| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 86,226 instances in the routed database with the clock tree, repair and hold buffers, spares, the pad ring and the bond pads (the estimate was low by a factor of 2.2, design specification, section 13) | r15 |
+| Instances | about 31,000 | 68,382 cells after synthesis (13,440 registers); 86,226 instances in the routed database with the clock tree, repair and hold buffers, spares, the pad ring and the bond pads (the estimate was low by a factor of 2.2, integration notes, section 10) | r15 |
 | Signal layers | Metal1 to Metal5 | every signal and clock net on Metal2 to Metal5; the 78 TopMetal2 pins are the bond pads (own check `signal-layers`) | r15 |
 | Hold buffers | under 8% of cell area | 1,553 hold buffers, 1.13% of the standard-cell area (own check) | r15 |
 | Clock skew | `clk_core` and `clk_sys` register skew at most 0.30 ns at the slow corner; SRAM lead 0.60 to 1.10 ns (design specification, section 2.4) | `clk_core` 0.226 ns (0.127 ns fast), `clk_sys` 0.186 ns; SRAM leads 0.969 to 1.080 ns (own check `clock-report`; before the post-route tap balance of this release 0.323 ns) | r15 |
@@ -64,6 +80,7 @@ check. Figures of other runs are marked.
 | Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit (`make antenna-strict`, 47 minutes, run apart on the GDS of the first release run of 1.3, which r15 repeats byte for byte) finds 0 markers in 31 rules | r15; deck apart |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.47 ns (own check `crossing-windows`) | r15 |
 | Spare cells | 1 to 2% of the cells, in every unit's region, inputs tied, off the scan chains (design specification, section 7.5) | 1,470 spares, 1.71% of 85,984 logic instances, 98 clusters in 6 regions, every register within 411 um of a free spare gate; all tied or free (own check `spare-table`) | r15 |
+| 125 MHz grade (in work) | `clk_core` and `out_clk` at 8 ns, 0.24 ns setup uncertainty; retire at most 8,200 cycles (65.6 us); an event every 10 cycles at most; other limits those of the chip | not signed off. Setup at the slow corner -0.273 ns, 54 of 28,236 endpoints (func and bist), TNS -4.624 ns; hold +0.119 ns; sdc, constrained, exceptions, clocks, electrical and crossings pass. Bench at 8 ns: 12 of 12 runs, retire 8,194 cycles (65.55 us), 10.00 cycles an event | r16 |
 | Metal-only fix | no cell added, removed, moved or resized; base layers, pins, pin order and outline kept; at most 8 spares (integration notes, section 9) | `SIGNOFF PASS xrf_chip_eco` with `frozen` judged: 0 cells added, removed, moved or resized, 20 nets rerouted, 4 kept items unchanged; 19 non-metal layers equal to the chip's GDS; 6 spares used; TAP test reads IDCODE 0x25846001 (own checks) | r15 |
 
 The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
@@ -136,10 +153,22 @@ Weaknesses found and listed, with no failing check behind them:
 - The TCK tree (65 registers) is left to the tree builder. Its four
   falling-edge instruction registers read 1.9 ns after the rising-edge
   ones at the slow corner, on paths with half of the 50 ns period.
-- In the reorder window, a new event older than every held one when the
-  window is full leaves after the held oldest and is late. The interface
-  specification (section 7.1) now states this order; no directed test
-  covers the case.
+- At 8 ns the bench draws the `clk_sys` phase from 8 values (94 at
+  10 ns), and its reset-boundary sweep puts core edge 1,034 at four of the
+  five places that it can take against the `clk_sys` edges; for the fifth
+  no release point clears the windows of both clocks. The bench's waits for
+  records, its settling waits and its watchdog stay in microseconds, so at
+  8 ns they allow more core cycles. Whether `test=retire` still stops an
+  event in the interpolator for both an odd and an even number of cycles
+  at 8 ns is not visible at the pins and was not checked.
+- The flow times the standard cells with the kit's slow view (revision
+  0.1.4), and sign-off with the platform's copy (revision 0.1.3), which is
+  faster: at 8 ns on the r15 layout the kit's view reads -0.581 ns where
+  sign-off reads -0.273 ns (`runs/r16_grade_start.rst`). The chip's flow
+  has therefore repaired with margin.
+- For the 125 MHz grade, power and IR drop at the full rate, gate-level
+  simulation, the clock report against the grade's targets and the other
+  own checks have not been run (run r16 ran its bench and timing).
 - The read of the rotation's bank tables past their end, which the
   equivalence proof takes as a don't-care, is shown unreachable only by
   immediate assertions in RTL simulation and by reading the index logic;
@@ -182,11 +211,14 @@ folder or a link to a cache folder.
 | `make metal-eco` | the metal-only fix of `eco/` on the chip's final database, in `build/eco/` (part of `make signoff`) |
 | `make readme-picture` | `runs/xrf_chip_route.png` from the final layout, spare clusters circled |
 | `make exceptions` | the exception table of the design specification, section 11 |
+| `make bench-grade` | the chip testbench with an 8 ns core clock, under the 125 MHz grade's configuration |
+| `make grade-timing` / `make grade-paths` | the grade's timing checks on the final layout, and its failing and near-critical setup paths by class |
 | `make antenna-strict` / `make drc-extra` | the kit's antenna deck without diode credit, and its full rule set (an hour or more each; not part of `make signoff`) |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`. From an empty build folder it runs the
-lock, design, bench, mutant and coverage checks of `signoff`, the flow
+lock, design, bench, mutant and coverage checks of `signoff`, the lock,
+design and bench checks of the 125 MHz grade's configuration, the flow
 through placement, the equivalence proof of the placed netlist against
 the RTL, `signoff run --early` on the placed design, the floorplan check
 with its two fault cases, and the placed timing of every mode. Own checks
