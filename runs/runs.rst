@@ -24,4 +24,5 @@ r13    sign-off     +1.405      --         +0.122     0          0           68,
 r14    sign-off     +1.405      --         +0.122     0          0           68,382  1.500
 r15    sign-off     +1.667      --         +0.119     0          0           68,382  1.529
 r16    grade 8 ns   -0.273      -4.624     +0.119     --         --          68,382  1.529
+r17    sign-off     +1.667      --         +0.119     0          0           68,382  1.529
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================

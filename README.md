@@ -53,7 +53,9 @@ the SRAM read and write paths; hold and every other timing item pass
 
 Every figure below comes from run r15, which built the chip and the fix,
 ran the `signoff` command on both to their verdicts and then every own
-check. Figures of other runs are marked.
+check. Run r17 repeated the same build with the bench of both core rates
+and gave every figure of the chip's rows again, and the same bench,
+coverage and mutant figures. Figures of other runs are marked.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,10 +74,10 @@ check. Figures of other runs are marked.
 | Clock skew | `clk_core` and `clk_sys` register skew at most 0.30 ns at the slow corner; SRAM lead 0.60 to 1.10 ns (design specification, section 2.4) | `clk_core` 0.226 ns (0.127 ns fast), `clk_sys` 0.186 ns; SRAM leads 0.969 to 1.080 ns (own check `clock-report`; before the post-route tap balance of this release 0.323 ns) | r15 |
 | Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist; the 49 spare flip-flops are on no chain (own checks) | r15 |
 | BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles, all 12 pass (final netlist, own check) | r15 |
-| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r15 |
-| Event rate | at most 8 cycles an event | 8.0 cycles (bench) | r15 |
-| Coverage | 90% of lines and branches | lines 98.2%, branches 95.3% | r15 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 19 of 20 | r15 |
+| Retire time | at most 8,200 cycles a pixel | 8,194 cycles (bench) | r15, r17 |
+| Event rate | at most 8 cycles an event (the bus's 80 ns) | 8.0 cycles (bench) | r15, r17 |
+| Coverage | 90% of lines and branches | lines 98.2%, branches 95.3% | r15, r17 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 19 of 20 | r15, r17 |
 | TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r15 |
 | Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit (`make antenna-strict`, 47 minutes, run apart on the GDS of the first release run of 1.3, which r15 repeats byte for byte) finds 0 markers in 31 rules | r15; deck apart |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.47 ns (own check `crossing-windows`) | r15 |
@@ -106,10 +108,16 @@ and the own checks of scan shift, BIST from the TAP, four-state reset,
 hold share, TopMetal2 spacing, IR drop at the power margin, signal layers,
 floorplan and chain balance, the clock report against its targets, the
 spare table, the crossing windows, and the fix's base layers, spares and
-TAP test (all in r15).
+TAP test (all in r15, and again in r17); the testbench at both core rates,
+with its directed case of an older event into a full reorder window, and
+the core period as one variable of the constraints (r16, r17).
 
 Open, outside the sign-off checks:
 
+- The 125 MHz grade: 54 setup endpoints at the slow corner miss at 8 ns
+  on the r15 layout, worst -0.273 ns (run r16). Its closure is the next
+  job, with the bench locked, and follows the plan by class in
+  `runs/r16_grade_start.rst`. Until then every die is specified at 100 MHz.
 - The kit's extra DRC rules (the `sg13g2_maximal` table of its full rule
   set), which sign-off leaves out at this size, have not run to the end on
   the r15 layout: beside the release run they ran out of memory, and run
