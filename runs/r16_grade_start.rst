@@ -25,6 +25,16 @@ Run                                             Checks
                                                 and coverage and mutants at 10 ns
 ==============================================  ==============================================
 
+After release run r17 rebuilt the same layout from commit ``dffcc5c``,
+``make grade-timing`` on that build ran the grade's design, bench,
+crossings and timing checks in one run, and ``make grade-paths`` after it.
+Both gave the figures below unchanged::
+
+    figures: bench_retire_cycles=8194 bench_event_cycles=10 period_ns=8
+      setup_slack_ns=-0.27328 hold_slack_ns=0.11897 exceptions=24
+      excepted_endpoints=2496
+    SIGNOFF FAIL xrf_chip_125 (not signed off): 11 passed; failed: slack
+
 Not run for the grade: gatesim, coverage, mutants, the layout and deck
 checks, power and IR at 125 MHz, and the project's own checks (clock
 report against the grade's targets, IR at the power margin). The layout is
