@@ -1122,7 +1122,7 @@ and the testbench measures.
 13.1 What changes
 -----------------
 
-The chip is also sold as a 125 MHz speed grade. The grade is the same die,
+A 125 MHz speed grade of the chip is being closed. The grade is the same die,
 sorted at test: one layout is signed off twice, at 100 MHz by
 ``signoff/xrf_chip.toml`` against the chip's limits and at 125 MHz by
 ``signoff/xrf_chip_125.toml`` against the grade's limits. Only the core
