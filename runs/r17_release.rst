@@ -78,8 +78,10 @@ grade is in work and is not part of ``make signoff``.
 Not run
 =======
 
-The kit's full DRC rule set with its extra rules (``make drc-extra``) was
-not run on this layout, which is r15's; its extra-rules table had not
-ended after 98 minutes on r15 and stays open. The strict antenna deck was
+The kit's full DRC rule set with its extra rules (``make drc-extra``) ran
+after this run, alone, on its GDS (09:33 on). Its 37 other tables ended
+and gave only the 1,056 markers of the recommended rule Pad.fR inside the
+kit's pad cells, as on r15. The extra-rules table (``sg13g2_maximal``) had
+not ended after 120 minutes on one core, at 15.4 GB, and stays open. The strict antenna deck was
 not run again either; on r15's GDS, which this run's equals apart from the
 dates in its headers, it found 0 markers.

@@ -121,8 +121,10 @@ Open, outside the sign-off checks:
 - The kit's extra DRC rules (the `sg13g2_maximal` table of its full rule
   set), which sign-off leaves out at this size, have not run to the end on
   the r15 layout: beside the release run they ran out of memory, and run
-  alone they had not ended after 98 minutes. The other 37 tables give
-  only the Pad.fR markers below.
+  alone they had not ended after 98 minutes. Run again alone on the GDS of
+  r17 (the same layout), the table had not ended after 120 minutes on one
+  core with 15.4 GB, and the other 37 tables gave only the 1,056 Pad.fR
+  markers below, as on r15.
 - The kit's recommended rule Pad.fR: markers inside the kit's pad cells,
   where they meet the bond pads (sign-off leaves them out as inside the
   kit's cells; 1,056 in r15's sign-off note). The rule asks for pad metal
