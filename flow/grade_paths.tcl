@@ -28,12 +28,8 @@ if {![info exists ::env(CORE_PERIOD_NS)]} {
 foreach lef $lef_files {
     read_lef $lef
 }
-# Sign-off reads the platform's copy of the slow standard-cell view, whose
-# revision is older than the kit's. The kit's copy reads up to 0.3 ns
-# slower on these paths, so the sign-off's copy is taken here to keep the
-# figures equal to the sign-off's.
-set sign_off_libs [lreplace $lib_files 0 0 $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach lib $sign_off_libs {
+# The kit's views, the ones that sign-off and the flow read
+foreach lib $lib_files {
     read_liberty $lib
 }
 read_def [stage_file 6_final def]
