@@ -7,6 +7,8 @@ set_thread_count $THREADS
 
 setting CLOCK_CORNER  slow
 setting CLOCK_MODE    func
+setting CLOCK_STAGE   6_final
+setting CORE_PERIOD_NS 10.0
 
 set failures {}
 
@@ -66,7 +68,7 @@ switch $CLOCK_MODE {
 foreach lib $libs {
     read_liberty $lib
 }
-read_db [stage_file 6_final odb]
+read_db [stage_file $CLOCK_STAGE odb]
 foreach sdc_file $sdc_files {
     read_sdc $sdc_file
 }
@@ -78,7 +80,7 @@ set sdc_names {}
 foreach sdc_file $sdc_files {
     lappend sdc_names [file tail $sdc_file]
 }
-clock_line run "database=[file tail [stage_file 6_final odb]] sdc=[join $sdc_names ,] parasitics=extracted arrival=late unit=ns"
+clock_line run "database=[file tail [stage_file $CLOCK_STAGE odb]] sdc=[join $sdc_names ,] core_period=$CORE_PERIOD_NS parasitics=extracted arrival=late unit=ns"
 
 foreach tree $trees {
     if {[llength [get_clocks -quiet $tree]] == 0} {
@@ -151,6 +153,7 @@ set srams         [get_cells -hierarchical -filter "ref_name == $sram_cell"]
 set sram_pin_list {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set sram_expected [expr {$lane_count * $banks_per_lane * [llength $sram_pin_list]}]
 set sram_arrivals [dict create]
+set macro_arrivals [dict create]
 set sram_missing  0
 foreach pin [get_pins -of_objects $srams] {
     if {[lsearch -exact $sram_pin_list [get_property $pin name]] < 0} {
@@ -167,6 +170,7 @@ foreach pin [get_pins -of_objects $srams] {
         continue
     }
     dict lappend sram_arrivals $lane $arrival
+    dict lappend macro_arrivals [get_full_name [get_property $pin instance]] $arrival
 }
 
 # ===========================================================================
@@ -264,52 +268,136 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # ===========================================================================
+# SRAM clock lead by slice
+# ===========================================================================
+
+# The lead where it is used: at the 32 read-data registers that capture
+# A_DOUT, and at the slice's registers whose paths end at the write port
+# (B_DIN, B_BM, B_ADDR and the enables), each against the latest clock pin
+# of its own SRAM
+proc register_lead_range {registers sram_late} {
+    set values {}
+    foreach pin $registers {
+        set arrival [pin_arrival $pin]
+        if {$arrival ne ""} {
+            lappend values [expr {$arrival - $sram_late}]
+        }
+    }
+    return $values
+}
+
+set slice_leads [dict create]
+dict for {macro values} $macro_arrivals {
+    if {![regexp {^(.*u_lane(\d+)\.u_accumulator\.g_slice\\?\[(\d+)\\?\]\.u_slice)\.} $macro -> slice lane index]} {
+        fail "SRAM $macro is not in a bank slice"
+        continue
+    }
+    set sram_late [tcl::mathfunc::max {*}$values]
+
+    set read_registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string first "$slice.read_data_q" $name] == 0} {
+            lappend read_registers $pin
+        }
+    }
+
+    set write_pins {}
+    foreach pin [get_pins -of_objects [get_cells $macro]] {
+        if {[regexp {^B_(DIN|BM|ADDR|MEN|WEN|REN)} [get_property $pin name]] && [get_property $pin direction] eq "input"} {
+            lappend write_pins $pin
+        }
+    }
+    set write_registers {}
+    foreach pin [get_fanin -to $write_pins -flat -startpoints_only] {
+        if {[string first "$slice." [get_full_name $pin]] == 0 && [get_property $pin is_register_clock]} {
+            lappend write_registers $pin
+        }
+    }
+    set write_registers [lsort -unique $write_registers]
+
+    foreach {group registers expected} [list read $read_registers 32 write $write_registers 1] {
+        set values [register_lead_range $registers $sram_late]
+        if {[llength $values] < $expected || [llength $values] != [llength $registers]} {
+            fail "lane $lane slice $index: [llength $values] $group registers with an arrival, of [llength $registers]"
+            continue
+        }
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        dict set slice_leads "$lane $index $group" [list $low $high]
+        clock_line slice_lead "clock=$sram_clock lane=$lane slice=$index group=$group registers=[llength $values]\
+            lead_min=[ns $low] lead_max=[ns $high] sram_latest=[ns $sram_late]"
+    }
+}
+if {[dict size $slice_leads] != 2 * $lane_count * $banks_per_lane} {
+    fail "[dict size $slice_leads] slice lead groups measured, of [expr {2 * $lane_count * $banks_per_lane}]"
+}
+
+# ===========================================================================
 # Targets
 # ===========================================================================
 
-# The targets hold at the slow corner in operation. The environment
-# overrides the values of settings.tcl, for trial runs and the fault case.
+# The targets hold at the slow corner in operation and follow the core
+# period. The environment overrides them, for trial runs and the fault cases.
 if {$CLOCK_CORNER eq "slow" && $CLOCK_MODE eq "func"} {
     set targets {}
-    foreach {name variable} {
-        clock_skew_target  CLOCK_SKEW_TARGET
-        sram_lead_min      SRAM_LEAD_MIN
-        sram_lead_max      SRAM_LEAD_MAX
+    foreach {period values} $clock_targets {
+        if {abs($period - $CORE_PERIOD_NS) < 1e-6} {
+            set targets $values
+        }
+    }
+    if {$targets eq {}} {
+        fail "no clock targets for a core period of $CORE_PERIOD_NS ns"
+    }
+    foreach {key variable} {
+        core_skew CLOCK_SKEW_TARGET
+        sys_skew  CLOCK_SKEW_TARGET
+        lead_min  SRAM_LEAD_MIN
+        lead_max  SRAM_LEAD_MAX
     } {
         if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-            set $name $::env($variable)
+            dict set targets $key $::env($variable)
         }
-        if {![info exists $name]} {
-            fail "$name is not set"
-        } elseif {![string is double -strict [set $name]]} {
-            fail "$name is [set $name], not a number"
-        } else {
-            lappend targets $name
+        if {![dict exists $targets $key] || ![string is double -strict [dict get $targets $key]]} {
+            fail "target $key is not a number"
+            dict set targets $key {}
         }
     }
 
-    if {[lsearch -exact $targets clock_skew_target] >= 0} {
-        foreach tree {clk_core clk_sys} {
-            if {![dict exists $global_skew $tree]} {
-                continue
-            }
-            set skew   [dict get $global_skew $tree]
-            set result [expr {$skew <= $clock_skew_target ? "pass" : "fail"}]
-            clock_line target "clock=$tree figure=global_skew value=[ns $skew] max=[ns $clock_skew_target] result=$result"
-            if {$result eq "fail"} {
-                fail "$tree global skew [ns $skew] ns is over the target of [ns $clock_skew_target] ns"
-            }
+    foreach {tree key} {clk_core core_skew clk_sys sys_skew} {
+        set target [dict get $targets $key]
+        if {$target eq {} || ![dict exists $global_skew $tree]} {
+            continue
+        }
+        set skew   [dict get $global_skew $tree]
+        set result [expr {$skew <= $target ? "pass" : "fail"}]
+        clock_line target "clock=$tree figure=global_skew value=[ns $skew] max=[ns $target] result=$result"
+        if {$result eq "fail"} {
+            fail "$tree global skew [ns $skew] ns is over the target of [ns $target] ns"
         }
     }
 
-    if {[lsearch -exact $targets sram_lead_min] >= 0 && [lsearch -exact $targets sram_lead_max] >= 0} {
+    set lead_min [dict get $targets lead_min]
+    set lead_max [dict get $targets lead_max]
+    if {$lead_min ne {} && $lead_max ne {}} {
         foreach lane [lsort -integer [dict keys $leads]] {
             set lead   [dict get $leads $lane]
-            set result [expr {$lead >= $sram_lead_min && $lead <= $sram_lead_max ? "pass" : "fail"}]
+            set result [expr {$lead >= $lead_min && $lead <= $lead_max ? "pass" : "fail"}]
             clock_line target "clock=$sram_clock lane=$lane figure=sram_lead value=[ns $lead]\
-                min=[ns $sram_lead_min] max=[ns $sram_lead_max] result=$result"
+                min=[ns $lead_min] max=[ns $lead_max] result=$result"
             if {$result eq "fail"} {
-                fail "lane $lane SRAM lead [ns $lead] ns is outside [ns $sram_lead_min] to [ns $sram_lead_max] ns"
+                fail "lane $lane SRAM lead [ns $lead] ns is outside [ns $lead_min] to [ns $lead_max] ns"
+            }
+        }
+        foreach key [lsort [dict keys $slice_leads]] {
+            lassign $key lane index group
+            lassign [dict get $slice_leads $key] low high
+            set result [expr {$low >= $lead_min && $high <= $lead_max ? "pass" : "fail"}]
+            clock_line target "clock=$sram_clock lane=$lane slice=$index figure=${group}_lead\
+                low=[ns $low] high=[ns $high] min=[ns $lead_min] max=[ns $lead_max] result=$result"
+            if {$result eq "fail"} {
+                fail "lane $lane slice $index $group registers lead by [ns $low] to [ns $high] ns, outside\
+                    [ns $lead_min] to [ns $lead_max] ns"
             }
         }
     }

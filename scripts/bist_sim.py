@@ -37,13 +37,14 @@ def main():
     parser.add_argument("--fault-address", type=int, default=613)
     parser.add_argument("--fault-bit", type=int, default=19)
     parser.add_argument("--test-bench", default=str(TESTS / "bist_tap_tb.sv"))
+    parser.add_argument("--core-period", type=float, default=10.0, help="ns")
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     netlist = pick_netlist(args.netlist)
 
-    plusargs = []
+    plusargs = [f"+core_period_ns={args.core_period}"]
     sram_core = SRAM_CORE
     if args.fault_lane is not None:
         sram_core = faulty_sram_model(work)
@@ -54,12 +55,12 @@ def main():
     file_list = write_file_list(work, Path(args.test_bench), netlist, sram_core=sram_core)
     status, log = simulate(work, file_list, "bist_tap_tb", plusargs, "bist.log")
 
-    keep = ("fault", "BIST", "FIGURE", "done seen", "PASS", "FAIL", "ERROR", "FATAL")
+    keep = ("core period", "fault", "BIST", "FIGURE", "done seen", "PASS", "FAIL", "ERROR", "FATAL")
     verdicts = [line for line in log.splitlines() if line.lstrip().startswith(keep)]
     print("\n".join(verdicts or log.splitlines()[-15:]))
     if status != 0 or "PASS: BIST from the TAP" not in log:
         fail(f"BIST simulation of {netlist.name} (status {status}, log {work}/bist.log)")
-    print(f"PASS: BIST from the TAP on {netlist.name}")
+    print(f"PASS: BIST from the TAP on {netlist.name} at a core period of {args.core_period} ns")
 
 
 if __name__ == "__main__":

@@ -32,7 +32,7 @@ def parse_arguments():
     parser.add_argument("--func-period", type=float, default=10.0, help="ns")
     parser.add_argument("--shift-activity", type=float, default=0.5, help="toggles a cycle, shift")
     parser.add_argument("--shift-period", type=float, default=40.0, help="ns")
-    parser.add_argument("--sram-func-mw", type=float, default=16.1, help="all macros, functional")
+    parser.add_argument("--sram-func-mw", type=float, default=16.1, help="all macros, functional, at 10 ns")
     parser.add_argument("--sram-shift-mw", type=float, default=8.8, help="all macros, shift")
     parser.add_argument("--margin", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=1.2, help="V")
@@ -130,7 +130,9 @@ def main():
 
     totals = {}
     loads = {}
-    sram_mw = {"func": args.sram_func_mw, "shift": args.sram_shift_mw}
+    # The macros' functional power is taken to follow the core clock, which
+    # bounds it: the events keep the bus's rate, and only the sweep speeds up.
+    sram_mw = {"func": args.sram_func_mw * 10.0 / args.func_period, "shift": args.sram_shift_mw}
     for mode in ("func", "shift"):
         logic, macros = instance_powers(records[mode], masters, cells, sram_mw[mode], mode)
         loads[mode] = {**logic, **macros}

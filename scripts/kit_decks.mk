@@ -8,7 +8,7 @@ KIT_DRC_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_RULE_DECKS := $(KIT_DRC_DIR)/rule_decks
 KIT_DRC_THREADS ?= 4
 
-.PHONY: antenna-strict drc-extra kit-decks-fault
+.PHONY: antenna-strict drc-extra drc-maximal kit-decks-fault
 
 # ---------------------------------------------------------------------------
 # Strict antenna deck
@@ -45,6 +45,23 @@ drc-extra:
 	    --run_dir=$(KIT_DECK_WORK)/drc_extra --mp=$(KIT_DRC_THREADS) --no_density \
 	    > $(KIT_DECK_WORK)/drc_extra.log 2>&1
 	python3 scripts/count_drc_markers.py --name drc-extra $(KIT_DECK_WORK)/drc_extra/*.lyrdb
+
+# The extra-rules table alone, with the switches that the kit's runner
+# gives it. The deck prints one line for each rule as it ends, so a
+# pseudo-terminal keeps that line unbuffered and the log shows how far a
+# long run got; GNU time gives its duration and peak memory.
+KIT_MAXIMAL_THREADS ?= 4
+
+drc-maximal:
+	@test -f $(KIT_DECK_GDS) || { echo "FAIL: no $(KIT_DECK_GDS)"; exit 1; }
+	rm -rf $(KIT_DECK_WORK)/drc_maximal
+	@mkdir -p $(KIT_DECK_WORK)/drc_maximal
+	script -q -e -c "/usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
+	    -rd input=$(abspath $(KIT_DECK_GDS)) -rd topcell=xrf_chip -rd run_mode=deep -rd threads=$(KIT_MAXIMAL_THREADS) \
+	    -rd report=$(KIT_DECK_WORK)/drc_maximal/maximal.lyrdb -rd log=$(KIT_DECK_WORK)/drc_maximal/maximal_deck.log" \
+	    $(KIT_DECK_WORK)/drc_maximal/maximal.log > /dev/null
+	grep -E 'Elapsed|Maximum resident' $(KIT_DECK_WORK)/drc_maximal/maximal.log
+	python3 scripts/count_drc_markers.py --name drc-maximal $(KIT_DECK_WORK)/drc_maximal/maximal.lyrdb
 
 # ---------------------------------------------------------------------------
 # Fault case

@@ -17,10 +17,10 @@ SIGNAL_LAYER_DEF  := $(PNR)/6_final.def
 LAYOUT_TECH_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: layout-checks layout-checks-faults hold-share hold-share-fault tm2-spacing tm2-spacing-fault \
-        ir-check ir-check-fault signal-layers signal-layers-fault
+        ir-check ir-check-fault signal-layers signal-layers-fault read-capture read-capture-fault
 
-layout-checks:        hold-share tm2-spacing ir-check signal-layers
-layout-checks-faults: hold-share-fault tm2-spacing-fault ir-check-fault signal-layers-fault
+layout-checks:        hold-share tm2-spacing ir-check signal-layers read-capture
+layout-checks-faults: hold-share-fault tm2-spacing-fault ir-check-fault signal-layers-fault read-capture-fault
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -45,11 +45,18 @@ tm2-spacing:
 	@mkdir -p $(LAYOUT_CHECK_WORK)
 	$(tm2_spacing_cmd) --report $(LAYOUT_CHECK_WORK)/tm2_markers.txt
 
+# At both core rates, each with its own functional power
 ir-check:
-	$(ir_check_cmd) --work $(LAYOUT_CHECK_WORK)/ir
+	CORE_PERIOD_NS=10.0 $(ir_check_cmd) --func-period 10.0 --work $(LAYOUT_CHECK_WORK)/ir
+	CORE_PERIOD_NS=8.0 $(ir_check_cmd) --func-period 8.0 --work $(LAYOUT_CHECK_WORK)/ir_125
 
 signal-layers:
 	$(signal_layers_cmd)
+
+READ_CAPTURE_DEF  ?= $(PNR)/6_final.def
+
+read-capture:
+	python3 scripts/check_read_capture.py --def $(READ_CAPTURE_DEF)
 
 # ---------------------------------------------------------------------------
 # Fault cases
@@ -80,3 +87,9 @@ signal-layers-fault:
 	  > $(LAYOUT_CHECK_WORK)/signal_layers_fault.log 2>&1
 	grep 'FAIL: signal layers, 1 signal net(s) .* fault_topmetal1 (TopMetal1 1 wire, TopVia1 2 vias)' \
 	  $(LAYOUT_CHECK_WORK)/signal_layers_fault.log
+
+read-capture-fault:
+	@mkdir -p $(LAYOUT_CHECK_WORK)
+	! python3 scripts/check_read_capture.py --def tests/cases/read_capture_buffered.def --bits 2 \
+	  > $(LAYOUT_CHECK_WORK)/read_capture_fault.log 2>&1
+	grep 'A_DOUT\[1\] net read_bit_1 reaches rebuffer1/A (sg13g2_buf_4)' $(LAYOUT_CHECK_WORK)/read_capture_fault.log

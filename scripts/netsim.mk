@@ -27,6 +27,7 @@ scan-sim:
 
 bist-sim:
 	$(NETSIM_ENV) python3 scripts/bist_sim.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/bist
+	$(NETSIM_ENV) python3 scripts/bist_sim.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/bist_125 --core-period 8.0
 
 reset-check:
 	$(NETSIM_ENV) python3 scripts/reset_check.py --netlist $(NETSIM_NETLIST) --work $(NETSIM_WORK)/reset

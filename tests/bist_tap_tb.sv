@@ -6,7 +6,6 @@
 
 module bist_tap_tb;
 
-  localparam real   CORE_PERIOD  = 10.0;
   localparam real   SYS_PERIOD   = 20.0;
   localparam real   TCK_PERIOD   = 50.0;
   localparam int    RUN_LIMIT    = 30000;
@@ -80,7 +79,13 @@ module bist_tap_tb;
   // Clocks
   // -------------------------------------------------------------------------
 
+  // +core_period_ns sets the grade's core clock; 10 ns when not given
+  real CORE_PERIOD = 10.0;
+
   initial begin
+    if ($value$plusargs("core_period_ns=%f", CORE_PERIOD)) begin
+      $display("core period %0.1f ns", CORE_PERIOD);
+    end
     clk_core = 1'b0;
     forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
   end
