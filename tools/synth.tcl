@@ -51,6 +51,12 @@ read_slang -top xrf_chip {*}$sources
 link_design xrf_chip
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The core paths are built 0.4 ns short of the period, which the layout's
+# wires, hold cells and tap delays take back
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set_clock_uncertainty -setup [expr {0.03 * $::env(CORE_PERIOD_NS) + 0.40}] [get_clocks clk_core]
+}
+
 # ---------------------------------------------------------------------------
 # Build and write
 # ---------------------------------------------------------------------------
