@@ -23,7 +23,13 @@ export PNR_DIR   := $(PNR)
 export NETLIST   := $(B)/synth/xrf_chip.v
 export THREADS
 
-.PHONY: all synth floorplan pdn place cts route eco final gds handoff picture readme-picture \
+# One layout serves both grades, so synthesis and layout are built for the
+# 8 ns core period of the faster one. Sign-off and the own checks set the
+# period of the grade that they judge.
+FLOW_CORE_PERIOD_NS := 8.0
+export CORE_PERIOD_NS := $(FLOW_CORE_PERIOD_NS)
+
+.PHONY: all synth floorplan pdn place cts route eco fix final gds handoff picture readme-picture \
         bench bench-grade grade-timing model ci ci-function ci-grade ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-faults mode-timing \
         signoff clock-report final-floorplan handoff mode-timing clean FORCE
 
@@ -42,10 +48,15 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(B)/synth/inputs.sum: $(RTL) rtl/files.f tools/synth.tcl $(SDC_FLOW) FORCE
+$(B)/core_period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(FLOW_CORE_PERIOD_NS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B)/synth/inputs.sum: $(RTL) rtl/files.f tools/synth.tcl $(SDC_FLOW) $(B)/core_period.txt FORCE
 	$(content_stamp)
 
-$(PNR)/1_floorplan.sum: $(B)/synth/xrf_chip.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FLOW) FORCE
+$(PNR)/1_floorplan.sum: $(B)/synth/xrf_chip.v $(B)/core_period.txt flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FLOW) FORCE
 	$(content_stamp)
 
 $(PNR)/2_pdn.sum: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl $(FLOW_COMMON) FORCE
@@ -63,7 +74,10 @@ $(PNR)/5_route.sum: $(PNR)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
 $(PNR)/5_eco.sum: $(PNR)/5_route.odb flow/eco.tcl constraints/xrf_scan.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/6_final.sum: $(PNR)/5_eco.odb flow/finish.tcl flow/gds.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
+$(PNR)/5_fix.sum: $(PNR)/5_eco.odb flow/fix.tcl $(SDC_FLOW) $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(PNR)/6_final.sum: $(PNR)/5_fix.odb flow/finish.tcl flow/gds.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 # ---------------------------------------------------------------------------
@@ -83,6 +97,7 @@ place:     $(PNR)/3_place.odb
 cts:       $(PNR)/4_cts.odb
 route:     $(PNR)/5_route.odb
 eco:       $(PNR)/5_eco.odb
+fix:       $(PNR)/5_fix.odb
 final:     $(PNR)/6_final.odb
 
 $(PNR)/%.odb: $(PNR)/%.sum
@@ -277,6 +292,7 @@ ci-floorplan-faults: $(PNR)/3_place.odb
 	grep -q 'FAIL: SIGNAL_LAYERS Metal2-TopMetal1 reaches above Metal5' $(B)/fault_layers.log
 	@echo "floorplan check fails on both fault cases"
 	$(MAKE) --no-print-directory spare-table-fault
+	$(MAKE) --no-print-directory read-capture-fault
 
 mode-timing: $(PNR)/3_place.odb
 	@for mode in func bist shift capture; do \
@@ -306,7 +322,7 @@ final-floorplan: $(PNR)/6_final.odb
 	  --settings flow/settings.tcl --chains $(PNR)/scan_chains.txt
 
 OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check signal-layers final-floorplan clock-report \
-              spare-table crossing-windows crossing-windows-fault
+              clock-report-fault spare-table crossing-windows crossing-windows-fault read-capture read-capture-fault
 ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
 # The metal fix starts from the chip's final database, so it is built and

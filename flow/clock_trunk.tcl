@@ -347,6 +347,30 @@ proc pad_taps {taps} {
             break
         }
     }
+
+    # The smallest delay cell leaves up to its own delay between taps, so the
+    # size of each tap buffer trims what is left
+    estimate_parasitics -placement
+    set arrivals [tap_arrivals $taps]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach tap [dict keys $arrivals] {
+        if {$latest - [dict get $arrivals $tap] <= $::tap_tolerance || [$tap findITerm A] eq "NULL"} {
+            continue
+        }
+        set best [[$tap getMaster] getName]
+        set best_error [expr {$latest - [dict get $arrivals $tap]}]
+        foreach master $::tap_sizes {
+            $tap swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs($latest - [dict get [tap_arrivals [list $tap]] $tap])}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $tap swapMaster [[ord::get_db] findMaster $best]
+    }
+    detailed_placement
     estimate_parasitics -placement
     set arrivals [tap_arrivals $taps]
     puts [format "trunk padding done: taps %.3f to %.3f ns" \

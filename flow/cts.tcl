@@ -55,109 +55,85 @@ balance_test_trees $core_taps $sys_taps
 # SRAM branches
 # ===========================================================================
 
-proc pin_arrival {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    return [get_property [get_pins $name] arrival_max_rise]
-}
-
-proc median {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
+source [file join $flow_dir sram_lead.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each SRAM gets a branch buffer below its clock pins. A lane's three
-# buffers hang from one net of the register tree, chosen by walking up the
-# tree from a slice register until the SRAM clock leads the median slice
-# register by the planned lead, measured after each step.
-set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
+# Each SRAM gets a branch buffer below its clock pins, aimed at the slice
+# registers that use the lead: the read-data registers, which capture
+# A_DOUT, and the registers whose paths end at the write port. The branch
+# hangs from the tree net above a read-data register where the SRAM clock
+# first comes early enough, delay cells take back what is too early, and
+# the size of the branch buffer trims the rest.
 set dbu [$block getDbUnitsPerMicron]
 
+set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
+set macros [dict create]
 foreach lane [lsort -integer [dict keys $sram_pins]] {
-    set registers {}
-    foreach inst [$block getInsts] {
-        if {![regexp "u_lane${lane}\\W.*u_slice\\W" [$inst getName]] || ![[$inst getMaster] isSequential]
-            || [[$inst getMaster] getName] eq $sram_cell} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isClocked]} {
-                lappend registers $iterm
-            }
-        }
+    foreach pair [dict get $sram_pins $lane] {
+        lassign $pair pin net_name
+        dict lappend macros [$pin getInst] $pin
     }
-    if {[llength $registers] == 0} {
-        error "lane $lane: no slice registers found"
+}
+
+foreach macro [dict keys $macros] {
+    set pins [dict get $macros $macro]
+    estimate_parasitics -placement
+    set registers [lead_registers $macro]
+    set values [lmap pin $registers {get_property $pin arrival_max_rise}]
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    set target [expr {($early + $late) / 2.0 - $sram_clock_lead}]
+
+    set box [$macro getBBox]
+    set name clk_sram_[string map {. _ \\ {} [ _ ] _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $branch_master ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - int(12 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+        $pin connect $net
     }
 
-    # Tree nets from the register up to the root
+    # Tree nets from a read-data register up to the root
+    set register_name [plain_name [get_full_name [get_property [lindex $registers 0] instance]]]
+    set register_inst [$block findInst $register_name]
+    if {$register_inst eq "NULL"} {
+        set register_inst [$block findInst [string map {[ \\[ ] \\]} $register_name]]
+    }
+    if {$register_inst eq "NULL"} {
+        error "no instance $register_name"
+    }
+    set iterm [$register_inst findITerm CLK]
     set candidates {}
-    set iterm [lindex $registers 0]
     while {1} {
-        set net [$iterm getNet]
-        lappend candidates $net
-        set driver [$net getFirstOutput]
+        set tree_net [$iterm getNet]
+        lappend candidates $tree_net
+        set driver [$tree_net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set iterm [[$driver getInst] findITerm A]
     }
-
-    # One buffer for each SRAM, below the middle of its bottom edge
-    set buffers {}
-    set macros {}
-    foreach pair [dict get $sram_pins $lane] {
-        lassign $pair pin net_name
-        set macro [$pin getInst]
-        if {[lsearch -exact $macros $macro] < 0} {
-            lappend macros $macro
-            set box [$macro getBBox]
-            set name clk_sram_[string map {. _ \\ {} [ _ ] _} [$macro getName]]
-            set buffer [odb::dbInst_create $block $branch_master ${name}_buf]
-            set net [odb::dbNet_create $block ${name}]
-            $net setSigType CLOCK
-            [$buffer findITerm X] connect $net
-            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - int(12 * $dbu)}]
-            $buffer setPlacementStatus PLACED
-            lappend buffers $buffer
-            dict set branch_of $macro $net
-        }
-        $pin connect [dict get $branch_of $macro]
-    }
-
-    proc lane_lead {lane registers} {
+    foreach tree_net $candidates {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $tree_net
         estimate_parasitics -placement
-        set arrivals {}
-        foreach register $registers {
-            lappend arrivals [pin_arrival $register]
-        }
-        set sram_arrivals {}
-        foreach pair [dict get $::sram_pins $lane] {
-            lappend sram_arrivals [pin_arrival [lindex $pair 0]]
-        }
-        return [expr {[median $arrivals] - [tcl::mathfunc::max {*}$sram_arrivals]}]
-    }
-
-    foreach net $candidates {
-        foreach buffer $buffers {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-        }
-        set lead [lane_lead $lane $registers]
-        if {$lead >= $sram_clock_lead} {
+        set arrival [sram_arrival $pins]
+        if {$arrival <= $target + $tap_tolerance} {
             break
         }
     }
 
-    # A tap of the trunk can lead by far more than planned: delay cells
-    # ahead of the lane's branch buffers take the excess back.
+    # Delay cells ahead of the branch buffer take back the excess
     for {set round 1} {$round <= $tap_padding_rounds} {incr round} {
-        set excess [expr {$lead - $sram_clock_lead}]
+        set excess [expr {$target - $arrival}]
         set cell {}
         foreach {master delay} $tap_delay_cells {
-            if {$excess >= $delay + $tap_tolerance} {
+            if {$excess >= $delay - $tap_tolerance} {
                 set cell $master
                 break
             }
@@ -165,24 +141,41 @@ foreach lane [lsort -integer [dict keys $sram_pins]] {
         if {$cell eq {}} {
             break
         }
-        foreach buffer $buffers {
-            set name [$buffer getName]_delay_$round
-            set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-            set delay_net [odb::dbNet_create $block ${name}_net]
-            $delay_net setSigType CLOCK
-            lassign [$buffer getLocation] x y
-            $delay_inst setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
-            $delay_inst setPlacementStatus PLACED
-            [$delay_inst findITerm A] connect [[$buffer findITerm A] getNet]
-            [$delay_inst findITerm X] connect $delay_net
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $delay_net
-        }
-        detailed_placement
-        set lead [lane_lead $lane $registers]
+        set delay_name [$buffer getName]_delay_$round
+        set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $delay_name]
+        set delay_net [odb::dbNet_create $block ${delay_name}_net]
+        $delay_net setSigType CLOCK
+        lassign [$buffer getLocation] x y
+        $delay_inst setLocation $x [expr {$y - $round * [[$buffer getMaster] getHeight]}]
+        $delay_inst setPlacementStatus PLACED
+        [$delay_inst findITerm A] connect [[$buffer findITerm A] getNet]
+        [$delay_inst findITerm X] connect $delay_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $delay_net
+        estimate_parasitics -placement
+        set arrival [sram_arrival $pins]
     }
-    puts [format "lane %d: SRAM clock from %s, lead %.3f ns on the median slice register" $lane [$net getName] $lead]
+
+    # The branch buffer's size trims what is left
+    set best_master [[$buffer getMaster] getName]
+    set best_error [expr {abs($arrival - $target)}]
+    foreach master $sram_branch_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([sram_arrival $pins] - $target)}]
+        if {$error < $best_error} {
+            set best_master $master
+            set best_error $error
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+    set arrival [sram_arrival $pins]
+    puts [format "%s: SRAM clock from %s through %s, lead registers %d, lead %.3f to %.3f ns" \
+        [$macro getName] [$tree_net getName] $best_master [llength $registers] \
+        [expr {$early - $arrival}] [expr {$late - $arrival}]]
 }
+detailed_placement
 
 global_connect
 detailed_placement
@@ -194,7 +187,12 @@ detailed_placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+detailed_placement
+
+# Repair moves the branches' arrivals, so each is trimmed again
+estimate_parasitics -placement
+trim_sram_branches {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 

@@ -1,11 +1,12 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Hold and load repair of the routed chip in scan mode
+# eco.tcl  Clock balance and scan-mode repair of the routed chip
 # ---------------------------------------------------------------------------
 # The earlier stages repair against the functional constraints. In scan
 # shift and capture every tree takes the one test clock, so paths between
 # trees, and scan_en into the scan enables, need hold repair of their own.
-# This stage reads the scan constraints alone, repairs hold at both corners
-# and the slew and load limits, and reroutes only what changed.
+# This stage reads the scan constraints alone, balances the core taps and
+# the SRAM branches on the extraction, repairs scan-mode setup, hold at both
+# corners and the slew and load limits, and reroutes only what changed.
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $THREADS
@@ -43,12 +44,12 @@ proc route_changes {} {
 # Core tap balance on extracted parasitics
 # ===========================================================================
 
-# The clock tree stage pads the trunk's taps on placement parasitics. On
-# the extracted chip one tap's registers still led the latest core register
-# by 0.32 ns, above the 0.30 ns skew target, once the spare cells were in.
-# A tap whose earliest register leads the latest by more than
-# tap_skew_window gets the smallest delay cell that closes the gap, if its
-# own latest register stays within the latest core register.
+# The clock tree stage pads the trunk's taps and the clock gates on
+# placement parasitics, and on the extracted chip the core registers still
+# spread over 0.32 to 0.38 ns, above the 0.24 ns target of the 8 ns grade.
+# A tap or gate whose earliest register leads the latest core register by
+# more than tap_skew_window is made later, as long as its own latest
+# register stays within the latest core register.
 proc clock_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -78,19 +79,40 @@ proc sink_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# A tap buffer takes the edge on A and drives X, a clock gate on CLK and GCLK
+proc unit_pins {unit} {
+    if {[string match sg13g2_slgcp* [[$unit getMaster] getName]]} {
+        return {CLK GCLK}
+    }
+    return {A X}
+}
+
+proc tap_range {tap} {
+    set values {}
+    foreach iterm [clock_sinks [[$tap findITerm [lindex [unit_pins $tap] 1]] getNet]] {
+        lappend values [sink_arrival $iterm]
+    }
+    if {[llength $values] == 0} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# The size of each early tap's buffer is chosen first, as it moves the edge
+# by less than a delay cell; a delay cell follows only where the tap is
+# still early by more than the smallest one. Every change is timed on the
+# extracted parasitics before it is kept.
 proc balance_core_taps {} {
     set block [ord::get_db_block]
     set ranges [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^clk_core_tap_r\d+_c\d+$} [$inst getName]]} {
+        if {![regexp {^clk_core_tap_r\d+_c\d+$} [$inst getName]]
+            && ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
             continue
         }
-        set values {}
-        foreach iterm [clock_sinks [[$inst findITerm X] getNet]] {
-            lappend values [sink_arrival $iterm]
-        }
-        if {[llength $values] > 0} {
-            dict set ranges $inst [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set range [tap_range $inst]
+        if {$range ne {}} {
+            dict set ranges $inst $range
         }
     }
     set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
@@ -98,44 +120,75 @@ proc balance_core_taps {} {
     puts [format "core taps: registers %.3f to %.3f ns on extracted parasitics" $earliest $latest]
 
     set index 0
+    set changed {}
+    set floor [expr {$latest - $::tap_skew_window}]
     dict for {tap range} $ranges {
         lassign $range early late
-        set need [expr {$latest - $early - $::tap_skew_window}]
-        if {$need <= 0} {
+        if {$early >= $floor} {
             continue
         }
-        set cell {}
-        foreach {delay master} [lreverse $::tap_delay_cells] {
-            if {$delay >= $need && $late + $delay <= $latest} {
-                set cell [list $delay $master]
-                break
+        lassign [unit_pins $tap] in_pin out_pin
+        set original [[$tap getMaster] getName]
+        set best $original
+        set best_early $early
+        set sizes [expr {$in_pin eq "A" ? $::tap_sizes : {}}]
+        foreach master $sizes {
+            $tap swapMaster [[ord::get_db] findMaster $master]
+            lassign [tap_range $tap] new_early new_late
+            if {$new_late <= $latest && $new_early > $best_early} {
+                set best $master
+                set best_early $new_early
             }
         }
-        if {$cell eq {}} {
-            puts [format "core tap %s: %.3f ns short, and no delay cell fits" [$tap getName] $need]
-            continue
+        $tap swapMaster [[ord::get_db] findMaster $best]
+        lassign [tap_range $tap] early late
+        if {$best ne $original} {
+            lappend changed [[$tap findITerm $in_pin] getNet] [[$tap findITerm $out_pin] getNet]
         }
-        lassign $cell delay master
-        set input [$tap findITerm A]
-        set upstream [$input getNet]
-        set name [$tap getName]_extracted_delay_[incr index]
-        set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        lassign [$tap getLocation] x y
-        $delay_inst setLocation $x [expr {$y + [[$tap getMaster] getHeight]}]
-        $delay_inst setPlacementStatus PLACED
-        [$delay_inst findITerm A] connect $upstream
-        [$delay_inst findITerm X] connect $net
-        $input disconnect
-        $input connect $net
-        foreach changed [list $upstream $net] {
-            if {[$changed getWire] ne "NULL"} {
-                odb::dbWire_destroy [$changed getWire]
+
+        # A delay cell stays only if it brings the tap later without
+        # passing the latest register
+        if {$early < $floor} {
+            foreach {delay master} [lreverse $::tap_delay_cells] {
+                set input [$tap findITerm $in_pin]
+                set upstream [$input getNet]
+                set name [$tap getName]_extracted_delay_[incr index]
+                while {[$block findInst $name] ne "NULL"} {
+                    set name [$tap getName]_extracted_delay_[incr index]
+                }
+                set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                lassign [$tap getLocation] x y
+                $delay_inst setLocation $x [expr {$y + [[$tap getMaster] getHeight]}]
+                $delay_inst setPlacementStatus PLACED
+                [$delay_inst findITerm A] connect $upstream
+                [$delay_inst findITerm X] connect $net
+                $input disconnect
+                $input connect $net
+                lassign [tap_range $tap] new_early new_late
+                if {$new_late <= $latest && $new_early > $early} {
+                    set early $new_early
+                    set late $new_late
+                    lappend changed $upstream $net
+                    break
+                }
+                $input disconnect
+                $input connect $upstream
+                odb::dbInst_destroy $delay_inst
+                odb::dbNet_destroy $net
             }
         }
-        puts [format "core tap %s: registers %.3f to %.3f ns, %s (%.2f ns) ahead of it" \
-            [$tap getName] $early $late $master $delay]
+        puts [format "core tap %s: %s, registers %.3f to %.3f ns" [$tap getName] [[$tap getMaster] getName] $early $late]
+    }
+    return $changed
+}
+
+proc destroy_wires {nets} {
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 
@@ -148,8 +201,17 @@ proc balance_core_taps {} {
 # capacitance by 1.12 at the slow corner, so this repair keeps 15% margin.
 global_route -start_incremental
 read_extracted 5_eco_route
-balance_core_taps
+destroy_wires [balance_core_taps]
+
+# The taps move the slice registers, so the SRAM branches follow them
+source [file join $flow_dir sram_lead.tcl]
+destroy_wires [trim_sram_branches {}]
 repair_design -cap_margin 15 -slew_margin 15
+
+# The functional stages never time scan_en into the scan-out multiplexers,
+# whose buffer tree the load repair deepens, so setup of the scan modes is
+# repaired here. The clock tree is left as it is.
+repair_timing -setup -setup_margin $SCAN_SETUP_MARGIN -skip_last_gasp
 
 # ===========================================================================
 # Hold repair on global-route parasitics
@@ -172,9 +234,26 @@ route_changes
 # rerouted chip on its extraction, then hold on the same parasitics.
 global_route -start_incremental
 read_extracted 5_eco_first
+destroy_wires [balance_core_taps]
+destroy_wires [trim_sram_branches {}]
 repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin $SCAN_SETUP_MARGIN -skip_last_gasp
 repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_design -cap_margin 15 -slew_margin 15
+detailed_placement
+global_route -end_incremental
+route_changes
+
+# ===========================================================================
+# Clock balance on the rerouted chip
+# ===========================================================================
+
+# The delay cells and sizes above were timed with their new nets unrouted,
+# so the taps and the SRAM branches are measured once more on the
+# extraction and trimmed where they moved.
+global_route -start_incremental
+read_extracted 5_eco_clock
+destroy_wires [concat [balance_core_taps] [trim_sram_branches {}]]
 detailed_placement
 global_route -end_incremental
 route_changes

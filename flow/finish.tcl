@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $THREADS
-load_stage 5_eco
+load_stage 5_fix
 
 # Decap cells are left out: beside the supply rails they break Metal1 rules
 filler_placement $fill_cells

@@ -32,6 +32,22 @@ insert_tiecells sg13g2_tiehi/L_HI -prefix tie_hi_
 # Scan flip-flops before placement, so that it sees their size
 source [file join $flow_dir scan_swap.tcl]
 
+# Read data runs straight from A_DOUT into the slice's register, so no
+# repair or hold stage may put a cell on those nets
+set adout_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+            incr adout_nets
+        }
+    }
+}
+puts "dont-touch on $adout_nets A_DOUT nets"
+
 # ===========================================================================
 # Die, core and rows
 # ===========================================================================

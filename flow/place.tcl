@@ -37,6 +37,10 @@ source [file join $flow_dir spares.tcl]
 
 estimate_parasitics -placement
 repair_design
+
+# The core reset gets a tree of its own in place of repair's buffers
+source [file join $flow_dir reset_tree.tcl]
+build_reset_tree u_core.u_rst_core.u_bypass.u_cell
 detailed_placement
 improve_placement
 check_placement -verbose

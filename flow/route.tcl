@@ -22,7 +22,13 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file [stage_file 5_route_congestion rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+detailed_placement
+
+# The SRAM branches are trimmed again on routed wire lengths
+source [file join $flow_dir sram_lead.tcl]
+estimate_parasitics -global_routing
+trim_sram_branches {estimate_parasitics -global_routing}
 detailed_placement
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

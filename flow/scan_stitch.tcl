@@ -211,19 +211,30 @@ proc scan_in_net {chain} {
   return [[$pad findITerm p2c] getNet]
 }
 
+# Timing-driven placement may buffer the pad's input at a short period, so
+# buffers and pairs of inverters between the multiplexer and the pad are
+# passed through
 proc scan_out_pin {chain} {
   set pad [[ord::get_db_block] findInst u_pad_out_data_${chain}]
   set net [[$pad findITerm c2p] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set mux [$iterm getInst]
-      if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
-        error "scan_stitch: out_data\[$chain\] is not driven by a test multiplexer"
-      }
-      return [$mux findITerm A1]
+  set inversions 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_stitch: out_data\[$chain\] has no driver"
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master] && $inversions % 2 == 0} {
+      return [$inst findITerm A1]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      error "scan_stitch: out_data\[$chain\] is driven by $master, not by a test multiplexer"
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  error "scan_stitch: out_data\[$chain\] has no driver"
 }
 
 proc new_net {name} {

@@ -137,6 +137,8 @@ set sram_bar_pitch     20.0
 
 setting PLACE_DENSITY      0.60
 setting HOLD_MARGIN        0.05
+setting SETUP_MARGIN       0.10
+setting SCAN_SETUP_MARGIN  0.50
 setting SIGNAL_LAYERS      Metal2-Metal5
 setting CLOCK_LAYERS       Metal3-Metal5
 set dont_use_cells      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -145,18 +147,24 @@ set cts_buffers         {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer     sg13g2_buf_16
 set cts_cluster_size    8
 set cts_cluster_diameter 60
-set sram_clock_lead     0.95
+set sram_clock_lead     1.00
+set sram_lead_low       0.93
+set sram_lead_high      1.07
 
-set clock_skew_target   0.30
-set sram_lead_min       0.60
-set sram_lead_max       1.10
+# Clock report targets by core period: clk_core and clk_sys register skew,
+# and the window of the SRAM lead
+set clock_targets {
+    10.0 {core_skew 0.30 sys_skew 0.30 lead_min 0.60 lead_max 1.10}
+    8.0  {core_skew 0.24 sys_skew 0.30 lead_min 0.90 lead_max 1.10}
+}
 
 set clock_root_pad      u_pad_clk_core
 set trunk_buffer        sg13g2_buf_16
 set test_tree_lead      0.15
 set tap_padding_rounds  10
 set tap_tolerance       0.05
-set tap_skew_window     0.22
+set tap_skew_window     0.14
+set tap_sizes           {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set tap_delay_cells {
     sg13g2_dlygate4sd3_1  0.80
     sg13g2_dlygate4sd2_1  0.50
@@ -165,6 +173,7 @@ set tap_delay_cells {
     sg13g2_buf_1          0.14
 }
 set sram_branch_buffer  sg13g2_buf_8
+set sram_branch_sizes   {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 set route_adjustments {
     Metal2   0.65
@@ -174,6 +183,12 @@ set route_adjustments {
 }
 set antenna_cell        sg13g2_antennanp
 set antenna_margin     15
+
+# Core reset tree: fanout of each buffer, and the cells by level
+set reset_tree_fanout   8
+set reset_leaf_buffer   sg13g2_buf_4
+set reset_tree_buffer   sg13g2_buf_8
+set reset_root_buffer   sg13g2_buf_16
 
 # Spare cells: regions by register name, with the clusters that k-means
 # places in each before more are added to bring every register within reach

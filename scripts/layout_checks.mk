@@ -10,7 +10,7 @@ LAYOUT_CHECK_LEF  := $(LAYOUT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                      $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 HOLD_SHARE_DEF    := $(PNR)/6_final.def
-HOLD_SHARE_LOGS   := $(PNR)/4_cts.out $(PNR)/5_route.out $(PNR)/5_eco.out
+HOLD_SHARE_LOGS   := $(PNR)/4_cts.out $(PNR)/5_route.out $(PNR)/5_eco.out $(PNR)/5_fix.out
 TM2_GDS           := $(PNR)/6_final.gds
 IR_DEF            := $(PNR)/5_route.def
 SIGNAL_LAYER_DEF  := $(PNR)/6_final.def

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# fix.tcl  Functional setup and hold repair on the extracted chip
+# ---------------------------------------------------------------------------
+# The ECO stage balances the clock taps on the extraction in scan mode, and
+# those moves reach the functional paths after their last repair: the taps
+# of the output registers and of out_clk drift apart, and a few setup paths
+# at 8 ns lose their margin. This stage reads the functional constraints
+# at the flow's period, repairs setup and hold on the extracted parasitics
+# without touching the clock tree, and reroutes only what changed.
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $THREADS
+
+read_libraries
+read_db [stage_file 5_eco odb]
+foreach sdc_file $SDC_FILES {
+    read_sdc $sdc_file
+}
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+set_propagated_clock [all_clocks]
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+define_process_corner -ext_model_index 0 slow
+
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef [stage_file $name spef]
+    read_spef -corner slow [stage_file $name spef]
+    read_spef -corner fast [stage_file $name spef]
+}
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+global_route -start_incremental
+read_extracted 5_fix_start
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN -skip_last_gasp
+detailed_placement
+global_route -end_incremental
+
+detailed_route \
+    -output_drc           [stage_file 5_fix_drc rpt] \
+    -bottom_routing_layer [lindex [split $SIGNAL_LAYERS -] 0] \
+    -top_routing_layer    [lindex [split $SIGNAL_LAYERS -] 1] \
+    -droute_end_iter      64
+check_antennas
+
+# ===========================================================================
+# Slack after the repair
+# ===========================================================================
+
+read_extracted 5_fix
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 5_fix
