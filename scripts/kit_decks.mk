@@ -47,16 +47,17 @@ drc-extra:
 	python3 scripts/count_drc_markers.py --name drc-extra $(KIT_DECK_WORK)/drc_extra/*.lyrdb
 
 # The extra-rules table alone, with the switches that the kit's runner
-# gives it. The deck prints one line for each rule as it ends, so a
-# pseudo-terminal keeps that line unbuffered and the log shows how far a
-# long run got; GNU time gives its duration and peak memory.
+# gives it. The deck prints one line for each rule as it ends; a
+# pseudo-terminal that is flushed at each write keeps that line in the log,
+# so a long run shows how far it got. GNU time gives its duration and peak
+# memory.
 KIT_MAXIMAL_THREADS ?= 4
 
 drc-maximal:
 	@test -f $(KIT_DECK_GDS) || { echo "FAIL: no $(KIT_DECK_GDS)"; exit 1; }
 	rm -rf $(KIT_DECK_WORK)/drc_maximal
 	@mkdir -p $(KIT_DECK_WORK)/drc_maximal
-	script -q -e -c "/usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
+	script -q -e -f -c "/usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
 	    -rd input=$(abspath $(KIT_DECK_GDS)) -rd topcell=xrf_chip -rd run_mode=deep -rd threads=$(KIT_MAXIMAL_THREADS) \
 	    -rd report=$(KIT_DECK_WORK)/drc_maximal/maximal.lyrdb -rd log=$(KIT_DECK_WORK)/drc_maximal/maximal_deck.log" \
 	    $(KIT_DECK_WORK)/drc_maximal/maximal.log > /dev/null
