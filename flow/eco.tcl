@@ -75,8 +75,11 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# The TAP's falling-edge registers take the clock's fall at their pin, so
+# each register counts the earlier of its two arrivals, its active edge
 proc sink_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [tcl::mathfunc::min [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
 }
 
 # A tap buffer takes the edge on A and drives X, a clock gate on CLK and GCLK
@@ -184,6 +187,68 @@ proc balance_core_taps {} {
     return $changed
 }
 
+# In the test modes the TAP's registers take clk_scan through the TCK
+# multiplexer, on a branch of their own beside the core spine, and sign-off
+# holds every register at a port within the scan uncertainty (1.2 ns) of
+# the mean arrival. The core taps end later once balanced, which left the
+# TAP 1.26 ns early, so delay cells go ahead of that branch until the TAP's
+# registers lie within tck_test_window of the core registers' mean.
+set tck_test_window 0.40
+
+proc mean {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc balance_tck_test_leg {} {
+    set block [ord::get_db_block]
+    set branch [$block findInst clk_core_tck_branch]
+    set mux [$block findInst u_core.u_clk_tck_mux.u_mux]
+    if {$branch eq "NULL" || $mux eq "NULL"} {
+        error "TCK test leg: no clk_core_tck_branch or TCK multiplexer"
+    }
+    set core {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_core_tap_r\d+_c\d+$} [$inst getName]]} {
+            foreach iterm [clock_sinks [[$inst findITerm X] getNet]] {
+                lappend core [sink_arrival $iterm]
+            }
+        }
+    }
+    set tap_sinks [clock_sinks [[$mux findITerm X] getNet]]
+    set changed {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set core_mean [mean $core]
+        set tap_mean [mean [lmap iterm $tap_sinks {sink_arrival $iterm}]]
+        set gap [expr {$core_mean - $tap_mean}]
+        puts [format "TCK test leg: TAP registers %.3f ns, core registers %.3f ns" $tap_mean $core_mean]
+        set cell {}
+        foreach {master delay} $::tap_delay_cells {
+            if {$delay <= $gap - $::tck_test_window / 2.0} {
+                set cell $master
+                break
+            }
+        }
+        if {$gap <= $::tck_test_window || $cell eq {}} {
+            break
+        }
+        set input [$branch findITerm A]
+        set upstream [$input getNet]
+        set name clk_core_tck_branch_delay_$round
+        set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        lassign [$branch getLocation] x y
+        $delay_inst setLocation $x [expr {$y + $round * [[$branch getMaster] getHeight]}]
+        $delay_inst setPlacementStatus PLACED
+        [$delay_inst findITerm A] connect $upstream
+        [$delay_inst findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        lappend changed $upstream $net
+    }
+    return $changed
+}
+
 proc destroy_wires {nets} {
     foreach net [lsort -unique $nets] {
         if {[$net getWire] ne "NULL"} {
@@ -202,6 +267,7 @@ proc destroy_wires {nets} {
 global_route -start_incremental
 read_extracted 5_eco_route
 destroy_wires [balance_core_taps]
+destroy_wires [balance_tck_test_leg]
 
 # The taps move the slice registers, so the SRAM branches follow them
 source [file join $flow_dir sram_lead.tcl]
@@ -253,7 +319,7 @@ route_changes
 # extraction and trimmed where they moved.
 global_route -start_incremental
 read_extracted 5_eco_clock
-destroy_wires [concat [balance_core_taps] [trim_sram_branches {}]]
+destroy_wires [concat [balance_core_taps] [trim_sram_branches {}] [balance_tck_test_leg]]
 detailed_placement
 global_route -end_incremental
 route_changes

@@ -18,6 +18,16 @@ foreach sdc_file $SDC_FILES {
 }
 source $rc_script
 set_dont_use $dont_use_cells
+
+# The lane refusal must reach every lane's synchronizer within 3.5 ns of
+# the core edge at the pins, clock insertion included (interface
+# specification, section 3.1). The constraints bound that crossing by one
+# core period of data path alone, and at 8 ns the core tree comes late
+# enough that the window was missed by 0.12 ns with 1.7 ns of data path.
+# This repair aims the data path at 1.3 ns. Sign-off does not see this
+# bound; the crossing-window check measures the result.
+set_max_delay 1.3 -ignore_clock_latency -from [get_cells u_core.u_bist.refuse*] \
+    -to [get_pins u_core.u_lane*.u_capture.u_sync_refuse.sync_meta*/D]
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_propagated_clock [all_clocks]
 
