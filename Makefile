@@ -325,22 +325,34 @@ OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check sign
               clock-report-fault spare-table crossing-windows crossing-windows-fault read-capture read-capture-fault
 ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
-# The metal fix starts from the chip's final database, so it is built and
-# judged beside the chip's own sign-off, and its log follows the chip's
-ECO_THREADS ?= 6
+# The chip and the 125 MHz grade judge the same layout at their own periods.
+# The metal fix starts from the chip's final database, so it is built beside
+# them and then judged at both rates. The four runs share the cores, with
+# SIGNOFF_JOBS each, and each log follows the chip's.
+ECO_THREADS  ?= 6
+SIGNOFF_JOBS ?= 4
+ECO_GRADE_CFG := signoff/xrf_chip_eco_125.toml
 
 signoff: handoff
 	mkdir -p $(B)/signoff
 	status=0; \
-	( $(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) && \
-	  signoff run $(ECO_CFG) -j $(ECO_THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco ) \
-	  > $(B)/signoff/xrf_chip_eco.log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
+	( $(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) > $(B)/signoff/metal_eco.log 2>&1 \
+	    || { echo "metal fix not built, see $(B)/signoff/metal_eco.log"; exit 1; }; \
+	  signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco \
+	    > $(B)/signoff/xrf_chip_eco.log 2>&1 & fix=$$!; \
+	  signoff run $(ECO_GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco_125 \
+	    > $(B)/signoff/xrf_chip_eco_125.log 2>&1; fix_grade=$$?; \
+	  wait $$fix; fix=$$?; exit $$(( fix || fix_grade )) ) > $(B)/signoff/eco_runs.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_125 \
+	  > $(B)/signoff/xrf_chip_125.log 2>&1 & grade=$$!; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	wait $$grade || status=1; \
+	cat $(B)/signoff/xrf_chip_125.log; \
 	wait $$eco || status=1; \
-	cat $(B)/signoff/xrf_chip_eco.log; \
+	cat $(B)/signoff/eco_runs.log $(B)/signoff/xrf_chip_eco.log $(B)/signoff/xrf_chip_eco_125.log; \
 	for check in $(ECO_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
