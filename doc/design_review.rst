@@ -233,3 +233,54 @@ its work order. The cases found are listed below.
        the same frozen table and goals (``signoff/xrf_chip_eco_125.toml``).
      - its timing at 8 ns in run r16; its whole sign-off once the grade
        is closed
+
+The starting timing of the grade (run r16) and the two releases of the
+standard-cell views were read in the same way. The cases found are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - Sign-off read the platform's copy of the standard-cell views
+       (revision 0.1.3), which is kinder than the kit's current views
+       (0.1.4). These give input pins a capacitance range, change some
+       pin capacitances and table entries and add minimum output
+       capacitances. On the release 1.3 layout at 8 ns the two read
+       -0.273 ns on 54 endpoints and -0.581 ns on 508.
+     - high
+     - Every configuration (chip, grade and both metal fixes) reads the
+       kit's 0.1.4 views at all three corners, as the layout flow does.
+     - the sign-off's own timing script naming the 0.1.4 files; the
+       release run of all four configurations
+   * - 20
+     - Repair buffers sat between ``A_DOUT`` and the read-data register,
+       where the read path allows nothing: 21 of the 384 ``A_DOUT`` nets
+       of the release 1.3 layout (20 ``sg13g2_buf_1`` and one
+       ``sg13g2_buf_4``).
+     - medium
+     - Every ``A_DOUT`` net is marked dont-touch before the first repair,
+       and a check of the final layout fails on any cell between an
+       ``A_DOUT`` pin and its register. The buffers are a deviation of
+       release 1.3.
+     - ``make read-capture``, which fails on the release 1.3 layout and
+       on a fault case
+   * - 21
+     - The SRAM lead was measured from the lane's median register, while
+       the registers that use it were clocked up to 1.40 ns after the
+       macro (1.10 ns allowed at 8 ns), and some read-data registers
+       before the median.
+     - medium
+     - Each SRAM has its own clock branch, aimed at its slice's
+       read-data registers and the registers that launch into its write
+       port, and trimmed again after repair and on the extracted layout.
+       The clock report gives and checks the lead of both groups for
+       each slice.
+     - ``make clock-report`` at both rates, which fails on the release
+       1.3 layout and on a fault case

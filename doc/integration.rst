@@ -218,10 +218,10 @@ of two the throughput limits of the design specification (section 6)
 assume. ``jtag_tck`` may run at any rate up to 20 MHz and may be stopped
 between scans.
 
-A 125 MHz grade of the same die, with ``clk_core`` at 8 ns and every other
-clock as above, is being closed (design specification, section 13). It is
-not released. Until its own sign-off passes, every die is specified at
-100 MHz only.
+A 125 MHz grade of the same die runs ``clk_core`` and ``out_clk`` at
+8 ns, with a setup uncertainty of 0.24 ns, and every other clock as above
+(design specification, section 13). A die is sorted into it at test
+(section 7.4).
 
 4 Power-up and resets
 =====================
@@ -541,6 +541,26 @@ TAP instruction table names its macro, for example bit 6 for
 request during a map is refused: ``refused`` reads 1, every pass bit 0,
 and the banks are untouched. ``jtag_trst_n`` clears the request, ``done``
 and the pass bits.
+
+7.4 Sorting into the 125 MHz grade
+----------------------------------
+
+Every die is the same layout, signed off at 100 MHz and at 125 MHz. A die
+that passes the tests of sections 7.2 and 7.3 at 100 MHz is sold at
+100 MHz. It is sorted into the 125 MHz grade when two further tests pass
+with ``clk_core`` at 8 ns and every other clock as in section 3:
+
+* memory BIST from the TAP, as in section 7.3, with ``clk_core`` at
+  125 MHz (run r18 measured 13,366 core cycles, 106.9 us, on the final
+  netlist at 8 ns);
+* the functional patterns of the production program, applied at the pins
+  at 8 ns with the port timing of section 2.3.
+
+Scan shift and capture run at 25 MHz in both grades, so the scan
+patterns screen stuck-at faults only and no path delay. The chip has no
+at-speed capture mode, so the core's 8 ns paths are screened only as far
+as the BIST and the functional patterns exercise them. This is a known
+weakness of the grade's test (section 10).
 
 8 Hand-off files
 ================

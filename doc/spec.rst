@@ -183,13 +183,13 @@ registers lie a gate and a local tree below it. ``clk_sys`` gets the same
 trunk from its test clock multiplexer. The TCK tree (65 registers at
 20 MHz) is left to the tree builder.
 
-Each lane's three SRAM clock branches hang from the net of the trunk or
-of a local tree where the lead over the lane's slice registers first
-reaches 0.95 ns, and delay cells ahead of the branch buffers take back
-any lead above that. The aim lies above the 0.8 ns of section 5.5 because
-each 0.1 ns of lead spares hold buffers on the 56 functional inputs of
-every macro, while the same-bin loop (section 5.6) keeps over 4 ns of its
-budget for wire and variation.
+Each SRAM's clock branch hangs from the net of the trunk or of a local
+tree where its lead over the slice registers that use it first reaches
+1.00 ns, and delay cells and the size of the branch buffer take back any
+lead above that (section 13.5). The aim lies above the 0.8 ns of section
+5.5 because each 0.1 ns of lead spares hold buffers on the 56 functional
+inputs of every macro, and it is the centre of the 8 ns window of
+section 13.4.
 
 In the test modes the sys registers are clocked from the ``clk_core``
 root through their multiplexer, a path about 0.47 ns longer than the core
@@ -207,9 +207,10 @@ loads, so that no repair buffer splits it.
 The tree is built to the two targets below, at the slow corner on the
 extracted final layout. Register skew is the latest minus the earliest
 arrival at flip-flop clock pins of one clock. Clock gate inputs and
-lockup latches are not counted. The SRAM lead is the median arrival at a
-lane's slice registers minus the latest arrival at its twelve SRAM clock
-pins.
+lockup latches are not counted. The SRAM lead of a lane is the median
+arrival at its slice registers minus the latest arrival at its twelve SRAM
+clock pins, and section 13.4 adds the lead of each slice at the registers
+that use it.
 
 =============================  ===========  =========================================
 Figure                         Target       Reason
@@ -749,22 +750,23 @@ case. In the placement stage the spares are legalized, tied and routed
 with the rest, timing and hold repair see them, and every rebuild has
 them.
 
-The table below gives the spares of the release 1.3 layout (run r15), as
-the spare table of the hand-off lists them.
+The table below gives the spares of the release 2.0 layout (run r19), as
+the spare table of the hand-off lists them. Placement sets the number of
+clusters, so it moves with each layout.
 
 ================  ========  =====  ===================================================
 Region            Clusters  Cells  Largest distance from a register to a spare gate
 ================  ========  =====  ===================================================
-lane0             14        210    354 um
-lane1             16        240    407 um
-lane2             18        270    411 um
-lane3             21        316    401 um
-rotation_output   18        270    390 um
-north             11        164    360 um
+lane0             15        226    333 um
+lane1             13        194    373 um
+lane2             17        256    396 um
+lane3             14        210    411 um
+rotation_output   16        240    353 um
+north             13        194    334 um
 ================  ========  =====  ===================================================
 
-The 1,470 spare cells are 1.71% of the 85,984 logic instances and take
-15,560 um2, 0.19% of the core. The metal-only fix procedure and its spare
+The 1,320 spare cells are 1.52% of the 86,978 logic instances and take
+13,971 um2, 0.17% of the core. The metal-only fix procedure and its spare
 table are described in the integration notes (section 9).
 
 8 Power
@@ -1122,8 +1124,8 @@ and the testbench measures.
 13.1 What changes
 -----------------
 
-A 125 MHz speed grade of the chip is being closed. The grade is the same die,
-sorted at test: one layout is signed off twice, at 100 MHz by
+A 125 MHz speed grade of the chip is closed on the layout of release 2.0.
+The grade is the same die, sorted at test: one layout is signed off twice, at 100 MHz by
 ``signoff/xrf_chip.toml`` against the chip's limits and at 125 MHz by
 ``signoff/xrf_chip_125.toml`` against the grade's limits. Only the core
 clock changes. ``clk_core`` and the forwarded ``out_clk`` run at 8.0 ns,
@@ -1180,8 +1182,8 @@ Lane word accepted when its first byte    10.385 us           8.317 us
 is captured at or after
 End of a BIST refusal, core edge 13,347   133.47 us           106.78 us
 after the ``jtag_tck`` edge
-BIST run on the final netlist (13,363     133.63 us           106.90 us
-core cycles)
+BIST run on the final netlist, from       133.63 us (13,363   106.93 us (13,366
+``BIST_RUN`` to ``done`` (run r18)        cycles)             cycles)
 Pixel record, 8,194 output cycles         81.94 us            65.55 us
 Shortest dwell, retire limit of 8,200     82.0 us             65.6 us
 core cycles
@@ -1230,9 +1232,7 @@ its table. With 5% on-chip variation the longest is 8.10 ns, and with the
 read path needs 8.69 ns. It therefore needs 0.69 ns of lead, plus about
 0.04 ns of wire from ``A_DOUT`` to the register at the pins and about
 0.15 ns for the variation of the two clock branches below the point where
-they part (5% of about 1.5 ns each). The lower end is 0.90 ns, provided
-that the read-data registers of every slice are clocked no earlier than
-the lane's median register, from which the lead is measured. At 10 ns the
+they part (5% of about 1.5 ns each). The lower end is 0.90 ns. At 10 ns the
 same path had 2.31 ns to spare, and the lower end of 0.60 ns came from the
 input hold of section 5.5. The hold checks at 0.90 ns need
 1.03 + 0.05 - 0.90 = 0.18 ns, below the launch CLK to Q.
@@ -1252,7 +1252,59 @@ upper end stays at 1.10 ns and the loop keeps about 2.6 ns for wire and
 fanout, against 4.5 ns at 10 ns. Every figure of this section rests on
 the macro's Liberty model and is an estimate.
 
-13.5 Sign-off of the grade
+The window holds where the lead is used, not only at the lane's median
+register. For each slice the clock report therefore measures the lead at
+two groups of registers against the latest clock pin of the slice's own
+SRAM: the 32 read-data registers, which capture ``A_DOUT``, and every
+register of the slice whose paths end at the write port (``B_DIN``,
+``B_BM``, ``B_ADDR`` and the enables), 119 registers in each slice of this
+netlist, the read-data registers among them. The earliest and the latest
+lead of each group must lie inside the window of the rate. The lane's
+median lead of section 2.4 is kept as a figure and held to the same
+window.
+
+13.5 Layout for both rates
+--------------------------
+
+One layout serves both grades, so synthesis and every layout stage are
+run with the core period at 8 ns, and the chip's sign-off times the same
+layout at 10 ns. The layout flow and every sign-off configuration read the
+kit's own standard-cell views (revision 0.1.4) at all three corners. The
+platform's older copy (revision 0.1.3) is faster on the late paths, because
+the newer views give each input pin a capacitance range, and it is not
+used.
+
+The read path of section 5.4 allows no cell between ``A_DOUT`` and the
+read-data register. Every ``A_DOUT`` net is therefore marked dont-touch
+after the scan flip-flops are swapped in, before the first repair, and an
+own check of the final layout (``make read-capture``) fails on any cell
+that a net from ``A_DOUT`` reaches other than the D pin of its register.
+
+Each SRAM's clock pins hang from a branch buffer of their own, placed
+under the macro. The tree stage hangs it from the net of the register tree
+above a read-data register where the SRAM clock first comes early enough
+for a lead of 1.00 ns at the centre of the slice's two register groups,
+then adds delay cells for any excess and chooses the branch buffer's size
+for the rest. Timing repair moves the arrivals, so each branch is trimmed
+again after repair in the tree stage, after repair at global route, and
+on the extracted layout in both rounds of the ECO stage. A trim resizes the
+branch buffer, adds or removes a delay cell, and where the clock comes late
+takes the edge from the next buffer up the tree.
+
+The ``clk_core`` register skew target of 0.24 ns is met by balancing the
+trunk's taps twice. The tree stage pads each tap with delay cells and then
+chooses the size of its buffer, on placement parasitics. The ECO stage
+measures the registers of every tap on the extracted layout, and a tap
+whose earliest register leads the latest core register by more than
+0.14 ns is made later by its buffer's size and, where that is not enough,
+by a delay cell, each kept only if it brings the tap later without passing
+the latest core register.
+
+Setup is repaired with a margin of 0.10 ns at 8 ns, and hold with 0.05 ns
+at both corners, so that the extracted layout keeps some slack in every
+path class at sign-off.
+
+13.6 Sign-off of the grade
 --------------------------
 
 The grade is judged by the same sign-off command and the same testbench
