@@ -224,16 +224,18 @@ def trace_chain(netlist, index, shift_pins):
     scan_out = f"out_data[{index}]"
     scan_in = f"lane{index // 2}_data[{index % 2}]"
 
+    # Repair may put buffers or pairs of inverters between the multiplexer
+    # and the pad
     out_pad = netlist.pad_of_port(scan_out)
-    mux, _, inversions = netlist.source(netlist.pin(out_pad, "c2p"))
-    if not netlist.cells[mux].startswith("sg13g2_mux2_") or inversions:
+    mux, _, pad_inversions = netlist.source(netlist.pin(out_pad, "c2p"))
+    if not netlist.cells[mux].startswith("sg13g2_mux2_") or pad_inversions % 2:
         fail(f"{scan_out} is not driven by a test multiplexer")
     if netlist.value(netlist.pin(mux, "S"), shift_pins) != 1:
         fail(f"the scan-out multiplexer {mux} of chain {index} does not select the chain in shift")
 
     # From scan-out back to scan-in
     reverse = []
-    inversions_after = 0
+    inversions_after = pad_inversions
     name, pin, inversions = netlist.source(netlist.pin(mux, "A1"))
     for _ in range(100000):
         cell = netlist.cells[name]
