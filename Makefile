@@ -325,10 +325,12 @@ OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check sign
               clock-report-fault spare-table crossing-windows crossing-windows-fault read-capture read-capture-fault
 ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
-# The chip and the 125 MHz grade judge the same layout at their own periods.
-# The metal fix starts from the chip's final database, so it is built beside
-# them and then judged at both rates. The four runs share the cores, with
-# SIGNOFF_JOBS each, and each log follows the chip's.
+# The chip and the 125 MHz grade judge the same layout at their own periods,
+# side by side, while the metal fix is built from the chip's final
+# database; the fix is then judged at both rates while the own checks run.
+# Each sign-off run holds about 10 GB, and four at once with the checks'
+# tools ran 48 GB out of memory in run r19, so no more than two run at a
+# time. Each run has SIGNOFF_JOBS cores and its own log.
 ECO_THREADS  ?= 6
 SIGNOFF_JOBS ?= 4
 ECO_GRADE_CFG := signoff/xrf_chip_eco_125.toml
@@ -336,23 +338,29 @@ ECO_GRADE_CFG := signoff/xrf_chip_eco_125.toml
 signoff: handoff
 	mkdir -p $(B)/signoff
 	status=0; \
-	( $(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) > $(B)/signoff/metal_eco.log 2>&1 \
-	    || { echo "metal fix not built, see $(B)/signoff/metal_eco.log"; exit 1; }; \
-	  signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco \
-	    > $(B)/signoff/xrf_chip_eco.log 2>&1 & fix=$$!; \
-	  signoff run $(ECO_GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco_125 \
-	    > $(B)/signoff/xrf_chip_eco_125.log 2>&1; fix_grade=$$?; \
-	  wait $$fix; fix=$$?; exit $$(( fix || fix_grade )) ) > $(B)/signoff/eco_runs.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) > $(B)/signoff/metal_eco.log 2>&1 & build=$$!; \
 	signoff run $(GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_125 \
 	  > $(B)/signoff/xrf_chip_125.log 2>&1 & grade=$$!; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
+	wait $$grade || status=1; \
+	cat $(B)/signoff/xrf_chip_125.log; \
+	eco=0; \
+	if wait $$build; then \
+	  signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco \
+	    > $(B)/signoff/xrf_chip_eco.log 2>&1 & eco=$$!; \
+	  signoff run $(ECO_GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco_125 \
+	    > $(B)/signoff/xrf_chip_eco_125.log 2>&1 & eco_grade=$$!; \
+	else \
+	  echo "metal fix not built, see $(B)/signoff/metal_eco.log"; status=1; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	wait $$grade || status=1; \
-	cat $(B)/signoff/xrf_chip_125.log; \
-	wait $$eco || status=1; \
-	cat $(B)/signoff/eco_runs.log $(B)/signoff/xrf_chip_eco.log $(B)/signoff/xrf_chip_eco_125.log; \
+	if [ $$eco != 0 ]; then \
+	  wait $$eco || status=1; \
+	  wait $$eco_grade || status=1; \
+	fi; \
+	cat $(B)/signoff/metal_eco.log $(B)/signoff/xrf_chip_eco.log $(B)/signoff/xrf_chip_eco_125.log; \
 	for check in $(ECO_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
