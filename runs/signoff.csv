@@ -25,6 +25,7 @@ xrf_chip_125,hold_slack_ns,0.100651
 xrf_chip_125,max_delays_ns,28
 xrf_chip_125,period_ns,8
 xrf_chip_125,power_mw,102.02
+xrf_chip_125,retire_time_ns,65552
 xrf_chip_125,setup_slack_ns,0.192371
 xrf_chip_125,synth_cells,69269
 xrf_chip_125,timed_endpoints,180212
@@ -55,6 +56,7 @@ xrf_chip_eco_125,hold_slack_ns,0.100651
 xrf_chip_eco_125,max_delays_ns,28
 xrf_chip_eco_125,period_ns,8
 xrf_chip_eco_125,power_mw,102.02
+xrf_chip_eco_125,retire_time_ns,65552
 xrf_chip_eco_125,setup_slack_ns,0.192359
 xrf_chip_eco_125,synth_cells,69097
 xrf_chip_eco_125,timed_endpoints,180212
