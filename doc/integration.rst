@@ -702,24 +702,25 @@ and 0x58524601, and the interface specification gives those values.
 
 The equivalence proof listed four changed register inputs: bits 28 and 29
 of the TAP's data shift register and bits 0 and 1 of the SPI read shift
-register. Six spares were used (three inverters and three XOR gates,
-between 68 and 114 um from their registers). The fix removed the wires of
-the 19 nets that it touched and routed them again, and sign-off's frozen
-check counts 20 rerouted nets, since the router also moved one neighbour.
-No cell was added, removed, moved or resized, and the base layers of its
-GDS equal the released chip's. In release run r15 the fix's sign-off gave
-``SIGNOFF PASS`` with ``frozen`` judged (31 checks, the same limits as the
-chip's), the XOR of its 19 non-metal layers against the chip's GDS found
-no difference, and the TAP test of the patched bench on its final netlist
-read the IDCODE 0x25846001 and passed the BIST, while on the released
-netlist it fails on the IDCODE.
+register. On the 2.0 layout four spares were used (three XOR gates and
+an inverter, 26 to 167 um from their registers; release 1.3 used six).
+No cell was added, removed, moved or resized, and the
+base layers of its GDS equal the released chip's. The fix is rebuilt on
+every release's layout and judged at both rates with ``frozen`` judged
+(``xrf_chip_eco`` with the chip's limits, ``xrf_chip_eco_125`` with the
+grade's). In release run r19 the XOR of its non-metal layers against the
+chip's GDS found no difference, and the TAP test of the patched bench on
+its final netlist read the IDCODE 0x25846001 and passed the BIST, while on
+the released netlist it fails on the IDCODE. Its two sign-off runs were
+cut short by a memory shortage in r19 and were repeated (run record
+r19).
 
 10 Deviations and open items
 ============================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column gives the figure of release run r15
-(commit ``568e3ff``), or says that the item was not analysed.
+items below. The last column gives the figure of release run r19
+(release 2.0), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -751,26 +752,30 @@ items below. The last column gives the figure of release run r15
      - Output load of 5 pF above the 16 mA pad's Liberty
        ``max_capacitance`` (2.10 pF slow, 4.21 pF typical)
      - Accepted inside the pad's delay tables, which extend to 15 pF
-     - worst output setup slack +2.215 ns (``spi_miso``, slow corner;
-       ``out_data`` +2.484 ns), worst output hold +0.349 ns
-       (``out_frame``, fast corner), functional mode
+     - worst output setup slack +2.152 ns at 100 MHz (``spi_miso``,
+       slow corner) and +0.377 ns at 125 MHz (``out_data[15]`` against
+       ``out_clk``), worst output hold +0.282 ns (``out_data[9]``, fast
+       corner), functional mode
    * - 5
      - Cell count above the estimate of about 31,000 instances
      - 67,209 cells after the first area pass (r01), 68,382 cells and
        1.485 mm2 of standard cells at sign-off (r10). The core grew to
        2,872.8 um and the die to 3,600 um a side, from the planned
        2,640 um and about 3,360 um.
-     - 68,382 cells after synthesis, 86,226 instances routed with the
-       spares, the pad ring and bond pads, 1.529 mm2 of standard cells
-       (56.94% utilization)
+     - 69,269 cells after synthesis, 87,001 instances routed with the
+       spares, the pad ring and bond pads, 1.539 mm2 of standard cells
+       (57.06% utilization)
    * - 6
-     - Sign-off items open at release: none. Four mutants of the
-       all-modules draw and one of the control draw survive, within both
-       bars.
+     - Sign-off items open at release: the grade's mutant bar. Four
+       mutants of the all-modules draw and one of the control draw survive
+       at 100 MHz, within both bars, and a fifth at 125 MHz.
      - Each survivor is read in the testbench notes as equivalent or as
        changing only what the interface specification leaves free
-     - ``SIGNOFF PASS``, 30 checks; mutants 26 of 30 and 19 of 20; the
-       metal-only fix ``SIGNOFF PASS``, 31 checks
+     - ``SIGNOFF PASS xrf_chip``, 30 checks, mutants 26 of 30 and 19 of
+       20; the grade ``xrf_chip_125`` passes 28 of 30 checks, with
+       mutants 25 of 30 at 8 ns (bar 26) pending and its record completed
+       since; the metal-only fix: own checks pass, its two sign-off runs
+       are repeated after the memory shortage of r19
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
@@ -785,8 +790,10 @@ items below. The last column gives the figure of release run r15
        mandatory rules are clean.
      - strict antenna deck on the r15 layout: 0 markers; full rule set
        on r15: 1,056 Pad.fR markers from all 37 tables but the extra
-       rules, which did not run to the end (run r15 record); on the r13
-       layout the whole set gave the same 1,056
+       rules; on the r13 layout the whole set gave the same 1,056. The
+       extra-rules table did not end on any layout (96 minutes and
+       15.0 GB on the 2.0 layout's GDS before its last ECO change, no
+       rule finished)
    * - 8
      - Duty-cycle tolerance of the clocks not analysed
      - Timing is closed at 50% on every clock
@@ -805,13 +812,29 @@ items below. The last column gives the figure of release run r15
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - shift of all 8 chains passes (r15)
+     - shift of all 8 chains passes (r19)
    * - 12
+     - The 125 MHz grade is sorted by BIST at 125 MHz and the functional
+       patterns at 8 ns (section 7.4); scan shift and capture run at
+       25 MHz, and there is no at-speed capture mode
+     - Path delays of the core are screened only as far as those tests
+       exercise them
+     - BIST at 8 ns on the final netlist: 13,366 core cycles, all 12
+       banks pass
+   * - 13
+     - Release 1.3 carries a repair buffer on 21 of its 384 ``A_DOUT``
+       nets (20 ``sg13g2_buf_1`` and one ``sg13g2_buf_4``), where the read
+       path of the design specification, section 5.4, allows none
+     - Release 1.3 met its read-capture timing at 100 MHz with them.
+       Release 2.0 marks every ``A_DOUT`` net dont-touch and checks the
+       final layout
+     - ``make read-capture``: no cell on any ``A_DOUT`` net
+   * - 14
      - The timing views model the functional mode only, without path
        exceptions that use ``-through`` or ``-to``
      - The views may be tighter than the constraints on those paths
      - none
-   * - 13
+   * - 15
      - Parasitics of the slow and fast corners are the nominal extraction
        with capacitance scaled by 1.12 and 0.88 (section 8.1)
      - The kit's rules hold one RC corner

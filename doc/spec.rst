@@ -765,7 +765,7 @@ rotation_output   16        240    353 um
 north             13        194    334 um
 ================  ========  =====  ===================================================
 
-The 1,320 spare cells are 1.52% of the 86,978 logic instances and take
+The 1,320 spare cells are 1.52% of the 86,965 logic instances and take
 13,971 um2, 0.17% of the core. The metal-only fix procedure and its spare
 table are described in the integration notes (section 9).
 
@@ -951,7 +951,7 @@ scan modes rests on the tester instead (section 11.3).
 
 The exceptions of the four modes are listed below. The table is generated
 by ``make exceptions`` (``scripts/count_exceptions.tcl``) from the
-constraint files as they stand, on the final layout of run r15. An endpoint
+constraint files as they stand, on the final layout of run r19. An endpoint
 is a pin that a setup, hold, recovery or removal check or an output delay
 constrains, counted once in each mode that reads the exception. A bound of
 one core period (``$core_period``) is 10.0 ns for the 100 MHz chip and 8.0
@@ -1091,6 +1091,8 @@ sign-off, run r10 (constraints before this revision)        28          56,268
 sign-off, run r12 (constraints at 10 ns only)               24          2,496
 sign-off, r15 layout, present constraints, at 10 and 8 ns   24          2,496
 ``make exceptions``, present constraints, r15 layout        24          2,472
+sign-off, r19 layout, at 10 and 8 ns                        24          2,496
+``make exceptions``, r19 layout                             24          2,472
 ==========================================================  ==========  =========
 
 Both count each exception line once, case analysis included, and add the

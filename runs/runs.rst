@@ -5,6 +5,8 @@ Runs
 Each row names its record. Flow figures are the flow's own estimate
 (slow corner for setup, slow and fast for hold); sign-off rows are the
 ``signoff`` command's. WNS of the ECO row is under the scan constraints.
+The grade rows are timed at 8 ns, and from r18 on every row reads the
+kit's 0.1.4 cell views.
 
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
 Run    Stage        WNS (ns)    TNS (ns)   Hold (ns)  Overflow   DRC         Cells   Std-cell area (mm2)
@@ -25,4 +27,7 @@ r14    sign-off     +1.405      --         +0.122     0          0           68,
 r15    sign-off     +1.667      --         +0.119     0          0           68,382  1.529
 r16    grade 8 ns   -0.273      -4.624     +0.119     --         --          68,382  1.529
 r17    sign-off     +1.667      --         +0.119     0          0           68,382  1.529
+r18    grade 8 ns   +0.192      0          +0.101     0          --          69,269  1.540
+r19    sign-off     +2.100      --         +0.101     0          0           69,269  1.539
+r19    grade 8 ns   +0.160      --         +0.101     0          0           69,269  1.539
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
