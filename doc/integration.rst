@@ -712,8 +712,10 @@ grade's). In release run r19 the XOR of its non-metal layers against the
 chip's GDS found no difference, and the TAP test of the patched bench on
 its final netlist read the IDCODE 0x25846001 and passed the BIST, while on
 the released netlist it fails on the IDCODE. Its two sign-off runs were
-cut short by a memory shortage in r19 and were repeated (run record
-r19).
+cut short by a memory shortage in r19 and were repeated on the same
+build: ``SIGNOFF PASS xrf_chip_eco`` (31 checks, 0 cells added, removed,
+moved or resized, 17 nets rerouted), and at 8 ns every check passed but
+the record, which lacked the retire-time figure recorded since.
 
 10 Deviations and open items
 ============================
@@ -774,8 +776,8 @@ items below. The last column gives the figure of release run r19
      - ``SIGNOFF PASS xrf_chip``, 30 checks, mutants 26 of 30 and 19 of
        20; the grade ``xrf_chip_125`` passes 28 of 30 checks, with
        mutants 25 of 30 at 8 ns (bar 26) pending and its record completed
-       since; the metal-only fix: own checks pass, its two sign-off runs
-       are repeated after the memory shortage of r19
+       since; the metal-only fix ``SIGNOFF PASS xrf_chip_eco``, 31
+       checks, and at 8 ns 30 of 31 with the same record figure missing
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to

@@ -40,8 +40,11 @@ The verdict lines::
           proved equivalent)
         fail listed: 1 figures are not in runs/signoff.csv (--record
           writes them): retire_time_ns
-    xrf_chip_eco, xrf_chip_eco_125: killed at 16:43 and stopped at 16:24;
-      repeated from 17:36, verdicts below when they end
+    SIGNOFF PASS xrf_chip_eco: 31 passed; not applicable: rebuilt,
+      levels, faults                                    (repeated run)
+    SIGNOFF FAIL xrf_chip_eco_125 (not signed off): 30 passed; failed:
+      record; not applicable: rebuilt, levels, faults   (repeated run)
+        fail listed: 1 figures are not in runs/signoff.csv: retire_time_ns
 
 The grade's one missing figure was the retire time of its goal formula,
 which the partial record runs of r18 did not compute; commit ``296a765``
@@ -49,7 +52,11 @@ records it (65,552 ns for the grade and its fix). The grade's mutant bar
 is one short: at 8 ns the locked testbench does not catch mutant 9 (the
 SPI snapshot acknowledge held low, ``rtl/xrf_spi.sv:558``), which it
 catches at 10 ns. A better test for it needs a change of the locked bench,
-so the item stands in ``signoff/pending`` for the grade and its fix. Every
+so the item stands in ``signoff/pending`` for the grade. The fix's
+patched RTL gives another draw, of which the same bench catches 26 of 30
+at 8 ns, so its 8 ns run passed the bar and failed only on the record.
+The fix judged with ``frozen``: 0 cells added, removed, moved or resized,
+17 nets rerouted, base layers, pins, pin order and outline unchanged. Every
 other check of the grade passed: timing in all four modes at three
 corners, clocks, crossings, equivalence, the RTL comparison, gate-level
 simulation (24 of 24), coverage, DRC, LVS, antennas, grid, IR and power.

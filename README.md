@@ -33,10 +33,12 @@ with the same command lines:
   better test would need a change of; and its record lacked one figure,
   added since (commit `296a765`). The grade is not signed off, and its
   mutant bar stands in `signoff/pending`.
-- The metal-only fix at both rates (`xrf_chip_eco`, `xrf_chip_eco_125`):
-  both runs were cut short in r19 (one killed for memory, one stopped to
-  make room) and are repeated on the same build; every own check of the
-  fix passed.
+- `SIGNOFF PASS xrf_chip_eco`, 31 checks with `frozen`: the metal-only
+  fix at 100 MHz is signed off.
+- `SIGNOFF FAIL xrf_chip_eco_125`, 30 of 31 checks: the fix at 125 MHz
+  passes every check, the mutant bar too (26 of 30 with its patched RTL),
+  but the record, which lacked the same retire-time figure as the grade
+  (recorded since).
 
 The layout is built at 8 ns and judged at both rates; every configuration
 reads the kit's standard-cell views (revision 0.1.4); no cell sits between
@@ -83,7 +85,7 @@ given as 100 MHz / 125 MHz. Figures of other runs are marked.
 | Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit was not run on this layout (0 markers on release 1.3's) | r19; r15 |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.190 ns (own check `crossing-windows`) | r19 |
 | Spare cells | 1 to 2% of the cells, in every unit's region, inputs tied, off the scan chains (design specification, section 7.5) | 1,320 spares, 1.52% of 86,965 logic instances, 88 clusters in 6 regions, every register within 411 um of a free spare gate; all tied or free (own check `spare-table`) | r19 |
-| Metal-only fix | no cell added, removed, moved or resized; base layers, pins, pin order and outline kept; at most 8 spares (integration notes, section 9) | rebuilt on the 2.0 layout with 4 spares (3 XOR gates and an inverter); its own checks pass: the non-metal layers equal the chip's GDS, the spares are within the limit, and the TAP test reads IDCODE 0x25846001 on its final netlist and fails on the chip's. Its sign-off runs at both rates were cut short in r19 by the memory shortage and are repeated on the same build; their verdict is not yet recorded | r19 |
+| Metal-only fix | no cell added, removed, moved or resized; base layers, pins, pin order and outline kept; at most 8 spares (integration notes, section 9) | `SIGNOFF PASS xrf_chip_eco` with `frozen` judged: 0 cells added, removed, moved or resized, 17 nets rerouted, 4 kept items unchanged; at 8 ns every check passes but the record (above); 4 spares used (3 XOR gates and an inverter); the non-metal layers equal the chip's GDS; the TAP test reads IDCODE 0x25846001 on its final netlist and fails on the chip's (own checks) | r19 |
 
 The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
@@ -105,7 +107,7 @@ netlist with the synthesized one and with the RTL; setup and hold in every
 mode and corner at both rates; slew, load and fanout; port budgets and
 port-register skew; crossings; DRC with density; LVS of the final layout;
 static IR drop; coverage; the mutant bars of the chip; the die-area goal; the sign-off
-record; the metal-only fix and its own checks; and the own
+record; the metal-only fix and its sign-off at 100 MHz; and the own
 checks of scan shift, BIST from the TAP at both rates, four-state reset,
 hold share, TopMetal2 spacing, IR drop at the power margin of both rates,
 signal layers, floorplan and chain balance, the clock report against the
@@ -114,9 +116,9 @@ windows, and the fix's base layers, spares and TAP test (all in r19).
 
 Open in sign-off (`signoff/pending`):
 
-- `xrf_chip_125:mutants` and `xrf_chip_eco_125:mutants`: at 8 ns the
-  locked testbench catches 25 of the 30 mutants of the all-modules draw,
-  one under the bar. The survivor that 10 ns catches holds the SPI
+- `xrf_chip_125:mutants`: at 8 ns the locked testbench catches 25 of
+  the 30 mutants of the all-modules draw, one under the bar (the fix's
+  patched RTL draws differently and passes, 26 of 30). The survivor that 10 ns catches holds the SPI
   snapshot acknowledge low (`rtl/xrf_spi.sv:558`); a test for it needs a
   change of the locked bench. Every other check of the grade passed in
   r19, and its one missing record figure has been recorded since.
