@@ -122,7 +122,7 @@ Open in sign-off (`signoff/pending`):
   snapshot acknowledge low (`rtl/xrf_spi.sv:558`); a test for it needs a
   change of the locked bench. Every other check of the grade passed in
   r19, and its one missing record figure has been recorded since.
-- Run r19 judged the four configurations only after repeating two of the
+- Run r19 judged the four configurations only after repeating three of the
   runs, and `make signoff` has not run whole since its schedule was
   changed to avoid that (commit `94ee00f`).
 
