@@ -17,16 +17,15 @@ module xrf_accumulator
   input  logic [7:0]                    ip_f,
   input  logic [BIN_W-1:0]              ip_bin,
   input  logic [TS_W-1:0]               ip_t,
+  input  logic                          ip_in_line,
+  input  logic                          ip_parity,
 
   // Bank table
   input  logic [BANKS-1:0][1:0]         bank_state,
   input  logic [BANKS-1:0][PIX_W-1:0]   bank_pixel,
   input  logic [BANKS-1:0]              bank_pend,
-  input  logic                          line_gate,
-  input  logic                          line_closed,
-  input  logic [TS_W-1:0]               line_open_t,
-  input  logic [TS_W-1:0]               line_close_t,
   input  logic [BANKS-1:0][PIX_W-1:0]   bank_next,
+  input  logic                          line_parity,
 
   // Sweep commands and words
   input  logic                          sweep_valid,
@@ -40,6 +39,7 @@ module xrf_accumulator
   // Correction requests
   output logic                          corr_valid,
   input  logic                          corr_ready,
+  input  logic                          corr_drop,
   output logic [BIN_W-1:0]              corr_bin,
   output logic [PIX_W-1:0]              corr_pixel,
   output logic [8:0]                    corr_weight,
@@ -85,9 +85,10 @@ module xrf_accumulator
 
   // Events stamped before the sample that started the line, or at or after
   // the one that ended it, belong to the stage's return travel: their
-  // shares are dropped even where a retiring pixel still owns a bank.
-  assign event_void = line_gate && (ts_before(ip_t, line_open_t)
-                      || (line_closed && !ts_before(ip_t, line_close_t)));
+  // shares are dropped even where a retiring pixel still owns a bank. The
+  // later sample of the event's pair carries that membership and the line
+  // parity, since stamps modulo 2^20 cannot order the events of a long line.
+  assign event_void = !ip_in_line || (ip_parity != line_parity);
 
   logic                           dispatch_free;
 
@@ -264,8 +265,19 @@ module xrf_accumulator
 
   logic [1:0]         drop_count;
   logic [COUNT_W:0]   outside_sum;
+  logic               corr_discard;
 
-  assign drop_count  = {1'b0, share_dropped[0]} + {1'b0, share_dropped[1]};
+  // A correction dropped by a full queue counts in OUTSIDE one cycle late,
+  // which keeps the path through the output arbiter off the carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_discard <= 1'b0;
+    end else begin
+      corr_discard <= corr_valid && corr_ready && corr_drop;
+    end
+  end
+
+  assign drop_count  = {1'b0, share_dropped[0]} + {1'b0, share_dropped[1]} + {1'b0, corr_discard};
   assign outside_sum = {1'b0, cnt_outside} + {{(COUNT_W-1){1'b0}}, drop_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,7 +293,7 @@ module xrf_accumulator
       end else begin
         cnt_outside <= outside_sum[COUNT_W-1:0];
       end
-      if (corr_valid && corr_ready && (cnt_corrected != '1)) begin
+      if (corr_valid && corr_ready && !corr_drop && (cnt_corrected != '1)) begin
         cnt_corrected <= cnt_corrected + 1'b1;
       end
     end

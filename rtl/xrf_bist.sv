@@ -50,7 +50,11 @@ module xrf_bist
 
   logic request_synced;
 
-  xrf_sync u_sync_req (
+  // The synchronizer resets high so that its reset value never counts as a
+  // low request. A request left high over rst_n is therefore not served.
+  xrf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_req (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
     .async_in (bist_req),
@@ -133,11 +137,13 @@ module xrf_bist
   logic             run_requested;
   logic             run_start;
   logic             run_refused;
+  logic             result_ready;
 
   assign step_address  = element_down ? ~step[BIN_W-1:0] : step[BIN_W-1:0];
   assign run_requested = (state == IDLE) && request_synced && request_low_seen;
   assign run_start     = run_requested && scan_idle;
   assign run_refused   = run_requested && !scan_idle;
+  assign result_ready  = (state == SETTLE) && (hold_count == 2'd1) && bist_active && request_synced;
 
   always_ff @(posedge clk_engine or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -152,8 +158,6 @@ module xrf_bist
       bist_active      <= 1'b0;
       refuse           <= 1'b1;
       bist_ack         <= 1'b0;
-      bist_pass        <= '0;
-      bist_refused     <= 1'b0;
       bist_en          <= 1'b0;
       bist_rd          <= 1'b0;
       bist_raddr       <= '0;
@@ -168,27 +172,32 @@ module xrf_bist
       bist_wr    <= 1'b0;
       hold_count <= hold_count + 2'd1;
 
+      // Request seen low since reset
+      if (!request_synced) begin
+        request_low_seen <= 1'b1;
+      end
+
+      // A request that falls during a run was withdrawn by jtag_trst_n. The
+      // run stops at once, zeroes the banks and ends without a result.
+      if (bist_active && !request_synced) begin
+        bist_active <= 1'b0;
+        zeroing     <= 1'b1;
+      end
+
       unique case (state)
         IDLE: begin
-          if (!request_synced) begin
-            request_low_seen <= 1'b1;
-          end
           if (run_refused) begin
-            bist_ack     <= 1'b1;
-            bist_refused <= 1'b1;
-            bist_pass    <= '0;
-            state        <= ACKNOWLEDGE;
+            bist_ack <= 1'b1;
+            state    <= ACKNOWLEDGE;
           end else if (run_start) begin
-            bist_active  <= 1'b1;
-            refuse       <= 1'b1;
-            bist_refused <= 1'b0;
-            bist_pass    <= '0;
-            bist_clear   <= 1'b1;
-            element      <= '0;
-            background   <= 1'b0;
-            final_pass   <= 1'b0;
-            hold_count   <= '0;
-            state        <= ENABLE;
+            bist_active <= 1'b1;
+            refuse      <= 1'b1;
+            bist_clear  <= 1'b1;
+            element     <= '0;
+            background  <= 1'b0;
+            final_pass  <= 1'b0;
+            hold_count  <= '0;
+            state       <= ENABLE;
           end
         end
 
@@ -211,7 +220,7 @@ module xrf_bist
           bist_waddr <= bist_raddr;
           bist_wcode <= {background, write_polarity};
           step       <= step + 1'b1;
-          if (step[BIN_W]) begin
+          if (step[BIN_W] || !(bist_active || final_pass)) begin
             state <= GAP;
           end
         end
@@ -222,10 +231,10 @@ module xrf_bist
           if (final_pass) begin
             hold_count <= '0;
             state      <= DRAIN;
-          end else if (element != LAST_ELEMENT) begin
+          end else if (bist_active && element != LAST_ELEMENT) begin
             element <= element + 3'd1;
             state   <= ELEMENT;
-          end else if (!background) begin
+          end else if (bist_active && !background) begin
             element    <= '0;
             background <= 1'b1;
             state      <= ELEMENT;
@@ -252,10 +261,9 @@ module xrf_bist
             zeroing     <= 1'b0;
             bist_active <= 1'b0;
             refuse      <= 1'b0;
-            if (bist_active) begin
-              bist_pass <= ~bist_fail;
-              bist_ack  <= 1'b1;
-              state     <= ACKNOWLEDGE;
+            if (result_ready) begin
+              bist_ack <= 1'b1;
+              state    <= ACKNOWLEDGE;
             end else begin
               state <= IDLE;
             end
@@ -271,6 +279,37 @@ module xrf_bist
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Result
+  // -------------------------------------------------------------------------
+
+  // The TAP copies the result a few TCK cycles after the acknowledge rises,
+  // and rst_n can clear the acknowledge in that time. The result is therefore
+  // not reset in operation and is loaded only with the acknowledge, so that a
+  // copy is always of its own run. In test mode rst_n resets it like every
+  // other register, so that the scan chains hold zeros after reset.
+  logic result_rst_n;
+
+  xrf_test_mux u_result_reset (
+    .data0    (1'b1),
+    .data1    (rst_core_n),
+    .select   (test_mode),
+    .data_out (result_rst_n)
+  );
+
+  always_ff @(posedge clk_engine or negedge result_rst_n) begin
+    if (!result_rst_n) begin
+      bist_pass    <= '0;
+      bist_refused <= 1'b0;
+    end else if (run_refused) begin
+      bist_pass    <= '0;
+      bist_refused <= 1'b1;
+    end else if (result_ready) begin
+      bist_pass    <= ~bist_fail;
+      bist_refused <= 1'b0;
     end
   end
 

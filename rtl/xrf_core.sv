@@ -210,16 +210,16 @@ module xrf_core
   logic [POS_W-1:0]              smp_du;
   logic [RECIP_W-1:0]            smp_r;
   logic                          smp_first;
+  logic                          smp_in_line;
+  logic                          smp_parity;
   logic                          lane_flush;
   logic [BANKS-1:0][1:0]         bank_state;
   logic [BANKS-1:0][PIX_W-1:0]   bank_pixel;
   logic [BANKS-1:0]              bank_pend;
-  logic                          line_gate;
-  logic                          line_closed;
-  logic [TS_W-1:0]               line_open_t;
-  logic [TS_W-1:0]               line_close_t;
   logic [BANKS-1:0][PIX_W-1:0]   bank_next;
+  logic                          line_parity;
   logic [LANES-1:0][TS_W-1:0]    lane_horizon;
+  logic [LANES-1:0]              lane_held;
   logic                          corr_empty;
   logic                          sweep_valid;
   logic [1:0]                    sweep_lane;
@@ -249,16 +249,16 @@ module xrf_core
     .smp_du       (smp_du),
     .smp_r        (smp_r),
     .smp_first    (smp_first),
+    .smp_in_line  (smp_in_line),
+    .smp_parity   (smp_parity),
     .lane_flush   (lane_flush),
     .bank_state   (bank_state),
     .bank_pixel   (bank_pixel),
     .bank_pend    (bank_pend),
-    .line_gate    (line_gate),
-    .line_closed  (line_closed),
-    .line_open_t  (line_open_t),
-    .line_close_t (line_close_t),
     .bank_next    (bank_next),
+    .line_parity  (line_parity),
     .lane_horizon (lane_horizon),
+    .lane_held    (lane_held),
     .corr_empty   (corr_empty),
     .sweep_valid  (sweep_valid),
     .sweep_lane   (sweep_lane),
@@ -281,6 +281,7 @@ module xrf_core
   logic [LANES-1:0][WORD_W-1:0]  sweep_word;
   logic [LANES-1:0]              corr_valid;
   logic [LANES-1:0]              corr_ready;
+  logic [LANES-1:0]              corr_drop;
   logic [LANES-1:0][BIN_W-1:0]   corr_bin;
   logic [LANES-1:0][PIX_W-1:0]   corr_pixel;
   logic [LANES-1:0][8:0]         corr_weight;
@@ -319,15 +320,14 @@ module xrf_core
     .smp_du           (smp_du),
     .smp_r            (smp_r),
     .smp_first        (smp_first),
+    .smp_in_line      (smp_in_line),
+    .smp_parity       (smp_parity),
     .lane_flush       (lane_flush),
     .bank_state       (bank_state),
     .bank_pixel       (bank_pixel),
     .bank_pend        (bank_pend),
-    .line_gate        (line_gate),
-    .line_closed      (line_closed),
-    .line_open_t      (line_open_t),
-    .line_close_t     (line_close_t),
     .bank_next        (bank_next),
+    .line_parity      (line_parity),
     .sweep_valid      (sweep_valid),
     .sweep_lane       (sweep_lane),
     .sweep_bank       (sweep_bank),
@@ -337,6 +337,7 @@ module xrf_core
     .sweep_word       (sweep_word[0]),
     .corr_valid       (corr_valid[0]),
     .corr_ready       (corr_ready[0]),
+    .corr_drop        (corr_drop[0]),
     .corr_bin         (corr_bin[0]),
     .corr_pixel       (corr_pixel[0]),
     .corr_weight      (corr_weight[0]),
@@ -344,6 +345,7 @@ module xrf_core
     .cnt_outside      (cnt_outside[0]),
     .cnt_corrected    (cnt_corrected[0]),
     .lane_horizon     (lane_horizon[0]),
+    .lane_held        (lane_held[0]),
     .bist_en          (bist_en),
     .bist_rd          (bist_rd),
     .bist_raddr       (bist_raddr),
@@ -380,15 +382,14 @@ module xrf_core
     .smp_du           (smp_du),
     .smp_r            (smp_r),
     .smp_first        (smp_first),
+    .smp_in_line      (smp_in_line),
+    .smp_parity       (smp_parity),
     .lane_flush       (lane_flush),
     .bank_state       (bank_state),
     .bank_pixel       (bank_pixel),
     .bank_pend        (bank_pend),
-    .line_gate        (line_gate),
-    .line_closed      (line_closed),
-    .line_open_t      (line_open_t),
-    .line_close_t     (line_close_t),
     .bank_next        (bank_next),
+    .line_parity      (line_parity),
     .sweep_valid      (sweep_valid),
     .sweep_lane       (sweep_lane),
     .sweep_bank       (sweep_bank),
@@ -398,6 +399,7 @@ module xrf_core
     .sweep_word       (sweep_word[1]),
     .corr_valid       (corr_valid[1]),
     .corr_ready       (corr_ready[1]),
+    .corr_drop        (corr_drop[1]),
     .corr_bin         (corr_bin[1]),
     .corr_pixel       (corr_pixel[1]),
     .corr_weight      (corr_weight[1]),
@@ -405,6 +407,7 @@ module xrf_core
     .cnt_outside      (cnt_outside[1]),
     .cnt_corrected    (cnt_corrected[1]),
     .lane_horizon     (lane_horizon[1]),
+    .lane_held        (lane_held[1]),
     .bist_en          (bist_en),
     .bist_rd          (bist_rd),
     .bist_raddr       (bist_raddr),
@@ -441,15 +444,14 @@ module xrf_core
     .smp_du           (smp_du),
     .smp_r            (smp_r),
     .smp_first        (smp_first),
+    .smp_in_line      (smp_in_line),
+    .smp_parity       (smp_parity),
     .lane_flush       (lane_flush),
     .bank_state       (bank_state),
     .bank_pixel       (bank_pixel),
     .bank_pend        (bank_pend),
-    .line_gate        (line_gate),
-    .line_closed      (line_closed),
-    .line_open_t      (line_open_t),
-    .line_close_t     (line_close_t),
     .bank_next        (bank_next),
+    .line_parity      (line_parity),
     .sweep_valid      (sweep_valid),
     .sweep_lane       (sweep_lane),
     .sweep_bank       (sweep_bank),
@@ -459,6 +461,7 @@ module xrf_core
     .sweep_word       (sweep_word[2]),
     .corr_valid       (corr_valid[2]),
     .corr_ready       (corr_ready[2]),
+    .corr_drop        (corr_drop[2]),
     .corr_bin         (corr_bin[2]),
     .corr_pixel       (corr_pixel[2]),
     .corr_weight      (corr_weight[2]),
@@ -466,6 +469,7 @@ module xrf_core
     .cnt_outside      (cnt_outside[2]),
     .cnt_corrected    (cnt_corrected[2]),
     .lane_horizon     (lane_horizon[2]),
+    .lane_held        (lane_held[2]),
     .bist_en          (bist_en),
     .bist_rd          (bist_rd),
     .bist_raddr       (bist_raddr),
@@ -502,15 +506,14 @@ module xrf_core
     .smp_du           (smp_du),
     .smp_r            (smp_r),
     .smp_first        (smp_first),
+    .smp_in_line      (smp_in_line),
+    .smp_parity       (smp_parity),
     .lane_flush       (lane_flush),
     .bank_state       (bank_state),
     .bank_pixel       (bank_pixel),
     .bank_pend        (bank_pend),
-    .line_gate        (line_gate),
-    .line_closed      (line_closed),
-    .line_open_t      (line_open_t),
-    .line_close_t     (line_close_t),
     .bank_next        (bank_next),
+    .line_parity      (line_parity),
     .sweep_valid      (sweep_valid),
     .sweep_lane       (sweep_lane),
     .sweep_bank       (sweep_bank),
@@ -520,6 +523,7 @@ module xrf_core
     .sweep_word       (sweep_word[3]),
     .corr_valid       (corr_valid[3]),
     .corr_ready       (corr_ready[3]),
+    .corr_drop        (corr_drop[3]),
     .corr_bin         (corr_bin[3]),
     .corr_pixel       (corr_pixel[3]),
     .corr_weight      (corr_weight[3]),
@@ -527,6 +531,7 @@ module xrf_core
     .cnt_outside      (cnt_outside[3]),
     .cnt_corrected    (cnt_corrected[3]),
     .lane_horizon     (lane_horizon[3]),
+    .lane_held        (lane_held[3]),
     .bist_en          (bist_en),
     .bist_rd          (bist_rd),
     .bist_raddr       (bist_raddr),
@@ -552,6 +557,7 @@ module xrf_core
     .rst_n            (rst_core_n),
     .corr_valid       (corr_valid),
     .corr_ready       (corr_ready),
+    .corr_drop        (corr_drop),
     .corr_bin         (corr_bin),
     .corr_pixel       (corr_pixel),
     .corr_weight      (corr_weight),

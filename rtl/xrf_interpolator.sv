@@ -14,6 +14,10 @@ module xrf_interpolator
   input  logic [31:0] smp_du,
   input  logic [23:0] smp_r,
   input  logic        smp_first,
+  input  logic        smp_in_line,
+  input  logic        smp_parity,
+  output logic        prior_valid,
+  output logic [19:0] prior_t,
 
   input  logic        rel_valid,
   output logic        rel_ready,
@@ -26,6 +30,8 @@ module xrf_interpolator
   output logic [7:0]  ip_f,
   output logic [9:0]  ip_bin,
   output logic [19:0] ip_t,
+  output logic        ip_in_line,
+  output logic        ip_parity,
 
   output logic        old_drop,
   output logic        ip_busy,
@@ -39,11 +45,14 @@ module xrf_interpolator
   // -------------------------------------------------------------------------
 
   // Entry 0 is the newest. The oldest entry only ever serves as the earlier
-  // sample of a pair, so it keeps no du and R.
-  logic [19:0] hist_t  [HISTORY];
-  logic [31:0] hist_u  [HISTORY];
-  logic [31:0] hist_du [HISTORY-1];
-  logic [23:0] hist_r  [HISTORY-1];
+  // sample of a pair, so it keeps no du, R or line tag. The later sample of
+  // a pair tells whether events between the two belong to the line.
+  logic [19:0] hist_t       [HISTORY];
+  logic [31:0] hist_u       [HISTORY];
+  logic [31:0] hist_du      [HISTORY-1];
+  logic [23:0] hist_r       [HISTORY-1];
+  logic        hist_in_line [HISTORY-1];
+  logic        hist_parity  [HISTORY-1];
   logic [2:0]  hist_count;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -53,22 +62,28 @@ module xrf_interpolator
         hist_u[i] <= '0;
       end
       for (int i = 0; i < HISTORY - 1; i++) begin
-        hist_du[i] <= '0;
-        hist_r[i]  <= '0;
+        hist_du[i]      <= '0;
+        hist_r[i]       <= '0;
+        hist_in_line[i] <= 1'b0;
+        hist_parity[i]  <= 1'b0;
       end
       hist_count <= '0;
     end else if (smp_valid) begin
-      hist_t[0]  <= smp_t;
-      hist_u[0]  <= smp_u;
-      hist_du[0] <= smp_du;
-      hist_r[0]  <= smp_r;
+      hist_t[0]       <= smp_t;
+      hist_u[0]       <= smp_u;
+      hist_du[0]      <= smp_du;
+      hist_r[0]       <= smp_r;
+      hist_in_line[0] <= smp_in_line;
+      hist_parity[0]  <= smp_parity;
       for (int i = 1; i < HISTORY; i++) begin
         hist_t[i] <= hist_t[i-1];
         hist_u[i] <= hist_u[i-1];
       end
       for (int i = 1; i < HISTORY - 1; i++) begin
-        hist_du[i] <= hist_du[i-1];
-        hist_r[i]  <= hist_r[i-1];
+        hist_du[i]      <= hist_du[i-1];
+        hist_r[i]       <= hist_r[i-1];
+        hist_in_line[i] <= hist_in_line[i-1];
+        hist_parity[i]  <= hist_parity[i-1];
       end
       if (smp_first) begin
         hist_count <= 3'd1;
@@ -77,6 +92,10 @@ module xrf_interpolator
       end
     end
   end
+
+  // Second-newest sample for the reorder window
+  assign prior_valid = (hist_count >= 3'd2);
+  assign prior_t     = hist_t[1];
 
   // -------------------------------------------------------------------------
   // Event control
@@ -137,6 +156,8 @@ module xrf_interpolator
   logic [31:0] pick_u;
   logic [31:0] pick_du;
   logic [23:0] pick_r;
+  logic        pick_in_line;
+  logic        pick_parity;
 
   always_comb begin
     event_age   = hist_t[0] - wait_t;
@@ -156,16 +177,20 @@ module xrf_interpolator
     bracket_found = !event_waits && (pair != 3'(HISTORY));
     event_old     = !event_waits && (pair == 3'(HISTORY));
 
-    pick_a  = offset[1];
-    pick_u  = hist_u[1];
-    pick_du = hist_du[0];
-    pick_r  = hist_r[0];
+    pick_a       = offset[1];
+    pick_u       = hist_u[1];
+    pick_du      = hist_du[0];
+    pick_r       = hist_r[0];
+    pick_in_line = hist_in_line[0];
+    pick_parity  = hist_parity[0];
     for (int i = 1; i < HISTORY - 1; i++) begin
       if (pair == 3'(i)) begin
-        pick_a  = offset[i+1];
-        pick_u  = hist_u[i+1];
-        pick_du = hist_du[i];
-        pick_r  = hist_r[i];
+        pick_a       = offset[i+1];
+        pick_u       = hist_u[i+1];
+        pick_du      = hist_du[i];
+        pick_r       = hist_r[i];
+        pick_in_line = hist_in_line[i];
+        pick_parity  = hist_parity[i];
       end
     end
   end
@@ -180,6 +205,8 @@ module xrf_interpolator
   // holds a until step 2 and w after it.
   logic [19:0] engine_t;
   logic [9:0]  engine_bin;
+  logic        engine_in_line;
+  logic        engine_parity;
   logic [19:0] factor;
   logic [23:0] engine_r;
   logic [31:0] engine_du;
@@ -222,30 +249,34 @@ module xrf_interpolator
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      engine_valid <= 1'b0;
-      step         <= '0;
-      engine_t     <= '0;
-      engine_bin   <= '0;
-      factor       <= '0;
-      engine_r     <= '0;
-      engine_du    <= '0;
-      engine_u     <= '0;
-      product      <= '0;
-      partial      <= '0;
-      finish_valid <= 1'b0;
+      engine_valid   <= 1'b0;
+      step           <= '0;
+      engine_t       <= '0;
+      engine_bin     <= '0;
+      engine_in_line <= 1'b0;
+      engine_parity  <= 1'b0;
+      factor         <= '0;
+      engine_r       <= '0;
+      engine_du      <= '0;
+      engine_u       <= '0;
+      product        <= '0;
+      partial        <= '0;
+      finish_valid   <= 1'b0;
     end else if (advance) begin
       finish_valid <= engine_valid && (step == 3'd4);
       product      <= product_next;
 
       if (wait_go) begin
-        engine_valid <= 1'b1;
-        step         <= '0;
-        engine_t     <= wait_t;
-        engine_bin   <= wait_bin;
-        factor       <= pick_a;
-        engine_r     <= pick_r;
-        engine_du    <= pick_du;
-        engine_u     <= pick_u;
+        engine_valid   <= 1'b1;
+        step           <= '0;
+        engine_t       <= wait_t;
+        engine_bin     <= wait_bin;
+        engine_in_line <= pick_in_line;
+        engine_parity  <= pick_parity;
+        factor         <= pick_a;
+        engine_r       <= pick_r;
+        engine_du      <= pick_du;
+        engine_u       <= pick_u;
       end else if (step == 3'd4) begin
         engine_valid <= 1'b0;
       end else if (engine_valid) begin
@@ -272,16 +303,20 @@ module xrf_interpolator
   // free for the next event while the final sum forms.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      ip_valid <= 1'b0;
-      ip_p     <= '0;
-      ip_f     <= '0;
-      ip_bin   <= '0;
-      ip_t     <= '0;
+      ip_valid   <= 1'b0;
+      ip_p       <= '0;
+      ip_f       <= '0;
+      ip_bin     <= '0;
+      ip_t       <= '0;
+      ip_in_line <= 1'b0;
+      ip_parity  <= 1'b0;
     end else if (advance) begin
       ip_valid <= finish_valid;
       if (engine_valid && (step == 3'd4)) begin
-        ip_t   <= engine_t;
-        ip_bin <= engine_bin;
+        ip_t       <= engine_t;
+        ip_bin     <= engine_bin;
+        ip_in_line <= engine_in_line;
+        ip_parity  <= engine_parity;
       end
       if (finish_valid) begin
         ip_p <= u_event[23:8];

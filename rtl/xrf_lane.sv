@@ -35,17 +35,16 @@ module xrf_lane
   input  logic [POS_W-1:0]              smp_du,
   input  logic [RECIP_W-1:0]            smp_r,
   input  logic                          smp_first,
+  input  logic                          smp_in_line,
+  input  logic                          smp_parity,
   input  logic                          lane_flush,
 
   // Bank table
   input  logic [BANKS-1:0][1:0]         bank_state,
   input  logic [BANKS-1:0][PIX_W-1:0]   bank_pixel,
   input  logic [BANKS-1:0]              bank_pend,
-  input  logic                          line_gate,
-  input  logic                          line_closed,
-  input  logic [TS_W-1:0]               line_open_t,
-  input  logic [TS_W-1:0]               line_close_t,
   input  logic [BANKS-1:0][PIX_W-1:0]   bank_next,
+  input  logic                          line_parity,
 
   // Sweep
   input  logic                          sweep_valid,
@@ -59,6 +58,7 @@ module xrf_lane
   // Corrections
   output logic                          corr_valid,
   input  logic                          corr_ready,
+  input  logic                          corr_drop,
   output logic [BIN_W-1:0]              corr_bin,
   output logic [PIX_W-1:0]              corr_pixel,
   output logic [8:0]                    corr_weight,
@@ -68,6 +68,7 @@ module xrf_lane
   output logic [COUNT_W-1:0]            cnt_outside,
   output logic [COUNT_W-1:0]            cnt_corrected,
   output logic [TS_W-1:0]               lane_horizon,
+  output logic                          lane_held,
 
   // BIST bus
   input  logic                          bist_en,
@@ -118,6 +119,8 @@ module xrf_lane
   logic [11:0]      rel_energy;
   logic [TS_W-1:0]  win_horizon;
   logic             win_horizon_valid;
+  logic             prior_valid;
+  logic [TS_W-1:0]  prior_t;
 
   xrf_reorder u_reorder (
     .clk_core          (clk_core),
@@ -128,6 +131,8 @@ module xrf_lane
     .ev_word           (ev_word),
     .smp_valid         (smp_valid),
     .smp_t             (smp_t),
+    .prior_valid       (prior_valid),
+    .prior_t           (prior_t),
     .cfg_span          (cfg_span),
     .lane_flush        (lane_flush),
     .rel_valid         (rel_valid),
@@ -148,6 +153,8 @@ module xrf_lane
   logic [7:0]       ip_f;
   logic [BIN_W-1:0] ip_bin;
   logic [TS_W-1:0]  ip_t;
+  logic             ip_in_line;
+  logic             ip_parity;
   logic             ip_busy;
   logic [TS_W-1:0]  ip_oldest_t;
   logic             old_drop;
@@ -161,6 +168,10 @@ module xrf_lane
     .smp_du      (smp_du),
     .smp_r       (smp_r),
     .smp_first   (smp_first),
+    .smp_in_line (smp_in_line),
+    .smp_parity  (smp_parity),
+    .prior_valid (prior_valid),
+    .prior_t     (prior_t),
     .rel_valid   (rel_valid),
     .rel_ready   (rel_ready),
     .rel_t       (rel_t),
@@ -172,6 +183,8 @@ module xrf_lane
     .ip_f        (ip_f),
     .ip_bin      (ip_bin),
     .ip_t        (ip_t),
+    .ip_in_line  (ip_in_line),
+    .ip_parity   (ip_parity),
     .ip_busy     (ip_busy),
     .ip_oldest_t (ip_oldest_t)
   );
@@ -195,11 +208,8 @@ module xrf_lane
   logic [BANKS-1:0][1:0]        table_state;
   logic [BANKS-1:0][PIX_W-1:0]  table_pixel;
   logic [BANKS-1:0]             table_pend;
-  logic                         table_gate;
-  logic                         table_closed;
-  logic [TS_W-1:0]              table_open_t;
-  logic [TS_W-1:0]              table_close_t;
   logic [BANKS-1:0][PIX_W-1:0]  table_next;
+  logic                         table_parity;
   logic                         command_valid;
   logic [1:0]                   command_lane;
   logic [1:0]                   command_bank;
@@ -219,11 +229,8 @@ module xrf_lane
       table_state   <= '0;
       table_pixel   <= '0;
       table_pend    <= '0;
-      table_gate    <= 1'b0;
-      table_closed  <= 1'b0;
-      table_open_t  <= '0;
-      table_close_t <= '0;
       table_next    <= '0;
+      table_parity  <= 1'b0;
       command_valid <= 1'b0;
       command_lane  <= '0;
       command_bank  <= '0;
@@ -241,11 +248,8 @@ module xrf_lane
       table_state   <= bank_state;
       table_pixel   <= bank_pixel;
       table_pend    <= bank_pend;
-      table_gate    <= line_gate;
-      table_closed  <= line_closed;
-      table_open_t  <= line_open_t;
-      table_close_t <= line_close_t;
       table_next    <= bank_next;
+      table_parity  <= line_parity;
       command_valid <= sweep_valid;
       command_lane  <= sweep_lane;
       command_bank  <= sweep_bank;
@@ -283,14 +287,13 @@ module xrf_lane
     .ip_f             (ip_f),
     .ip_bin           (ip_bin),
     .ip_t             (ip_t),
+    .ip_in_line       (ip_in_line),
+    .ip_parity        (ip_parity),
     .bank_state       (table_state),
     .bank_pixel       (table_pixel),
     .bank_pend        (table_pend),
-    .line_gate        (table_gate),
-    .line_closed      (table_closed),
-    .line_open_t      (table_open_t),
-    .line_close_t     (table_close_t),
     .bank_next        (table_next),
+    .line_parity      (table_parity),
     .sweep_valid      (command_valid),
     .sweep_lane       (command_lane),
     .sweep_bank       (command_bank),
@@ -300,6 +303,7 @@ module xrf_lane
     .sweep_word       (acc_word),
     .corr_valid       (corr_valid),
     .corr_ready       (corr_ready),
+    .corr_drop        (corr_drop),
     .corr_bin         (corr_bin),
     .corr_pixel       (corr_pixel),
     .corr_weight      (corr_weight),
@@ -348,7 +352,7 @@ module xrf_lane
 
   // The terms are registered first: the stage muxes behind them and the
   // compares do not fit one cycle together. A horizon one cycle late is
-  // only more cautious.
+  // only more cautious. The held flag moves with the terms.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       term_valid <= '0;
@@ -373,16 +377,15 @@ module xrf_lane
     end
   end
 
-  // An event held for a pending bank is later than the crossing whose sweep
-  // frees that bank, and events behind it can only be late ones. The lane
-  // then reports the held stamp, or a late event in the window would stall
-  // that sweep and the lane forever.
+  // A lane held for a pending bank can be behind the crossing whose sweep
+  // frees that bank, when one sample crosses several centres. The sweeps
+  // pass over a held lane, so the flag goes out beside the horizon.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       lane_horizon <= '0;
-    end else if (held_q) begin
-      lane_horizon <= term[2];
+      lane_held    <= 1'b0;
     end else begin
+      lane_held <= held_q;
       for (int i = 0; i < 3; i++) begin
         if (oldest[i]) begin
           lane_horizon <= term[i];

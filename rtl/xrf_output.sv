@@ -11,6 +11,7 @@ module xrf_output
   // Correction requests
   input  logic [LANES-1:0]              corr_valid,
   output logic [LANES-1:0]              corr_ready,
+  output logic [LANES-1:0]              corr_drop,
   input  logic [LANES-1:0][BIN_W-1:0]   corr_bin,
   input  logic [LANES-1:0][PIX_W-1:0]   corr_pixel,
   input  logic [LANES-1:0][8:0]         corr_weight,
@@ -34,9 +35,10 @@ module xrf_output
   output logic                          out_clk
 );
 
-  localparam int unsigned QUEUE_DEPTH  = 16;
-  localparam int unsigned ENTRY_W      = 2 + BIN_W + PIX_W + 9;
-  localparam int unsigned BUFFER_DEPTH = 4;
+  localparam int unsigned QUEUE_DEPTH   = 32;
+  localparam int unsigned QUEUE_INDEX_W = $clog2(QUEUE_DEPTH);
+  localparam int unsigned ENTRY_W       = 2 + BIN_W + PIX_W + 9;
+  localparam int unsigned BUFFER_DEPTH  = 4;
 
   typedef enum logic [2:0] {
     SER_IDLE       = 3'd0,
@@ -54,15 +56,17 @@ module xrf_output
   // Correction arbiter
   // -------------------------------------------------------------------------
 
-  logic [ENTRY_W-1:0]     queue [QUEUE_DEPTH];
-  logic [3:0]             queue_write;
-  logic [3:0]             queue_read;
-  logic [4:0]             queue_count;
-  logic                   queue_push;
-  logic                   queue_pop;
-  logic [1:0]             rr_pointer;
-  logic [1:0]             grant_lane;
-  logic                   grant_any;
+  logic [ENTRY_W-1:0]        queue [QUEUE_DEPTH];
+  logic [QUEUE_INDEX_W-1:0]  queue_write;
+  logic [QUEUE_INDEX_W-1:0]  queue_read;
+  logic [QUEUE_INDEX_W:0]    queue_count;
+  logic                      queue_full;
+  logic                      queue_push;
+  logic                      queue_pop;
+  logic [ENTRY_W-1:0]        grant_entry;
+  logic [1:0]                rr_pointer;
+  logic [1:0]                grant_lane;
+  logic                      grant_any;
 
   always_comb begin
     grant_any  = 1'b0;
@@ -75,11 +79,17 @@ module xrf_output
     end
   end
 
-  assign queue_push = grant_any && (queue_count != 5'(QUEUE_DEPTH));
+  // A correction that finds the queue full is taken and dropped, so that no
+  // lane waits for the record in progress to end.
+  assign queue_full  = (queue_count == (QUEUE_INDEX_W+1)'(QUEUE_DEPTH));
+  assign queue_push  = grant_any && !queue_full;
+  assign grant_entry = {grant_lane, corr_bin[grant_lane], corr_pixel[grant_lane], corr_weight[grant_lane]};
 
   always_comb begin
     corr_ready = '0;
-    corr_ready[grant_lane] = queue_push;
+    corr_drop  = '0;
+    corr_ready[grant_lane] = grant_any;
+    corr_drop[grant_lane]  = grant_any && queue_full;
   end
 
   // -------------------------------------------------------------------------
@@ -96,15 +106,35 @@ module xrf_output
       queue_count <= '0;
       rr_pointer  <= '0;
     end else begin
+      if (grant_any) begin
+        rr_pointer <= grant_lane + 1'b1;
+      end
       if (queue_push) begin
-        queue[queue_write] <= {grant_lane, corr_bin[grant_lane], corr_pixel[grant_lane], corr_weight[grant_lane]};
+        queue[queue_write] <= grant_entry;
         queue_write        <= queue_write + 1'b1;
-        rr_pointer         <= grant_lane + 1'b1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 1'b1;
       end
-      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+      queue_count <= queue_count + (QUEUE_INDEX_W+1)'(queue_push) - (QUEUE_INDEX_W+1)'(queue_pop);
+    end
+  end
+
+  // Head register
+  logic [QUEUE_INDEX_W-1:0] head_index;
+  logic [ENTRY_W-1:0]       head_q;
+
+  // The head entry is read one cycle ahead, which keeps the queue's read mux
+  // off the serializer's paths. A push that becomes the head bypasses the array.
+  assign head_index = queue_pop ? queue_read + 1'b1 : queue_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= '0;
+    end else if (queue_push && (queue_write == head_index)) begin
+      head_q <= grant_entry;
+    end else begin
+      head_q <= queue[head_index];
     end
   end
 
@@ -115,7 +145,7 @@ module xrf_output
   logic [WORD_W-1:0] corr_word0;
   logic [WORD_W-1:0] corr_word1;
 
-  assign {head_lane, head_bin, head_pixel, head_weight} = queue[queue_read];
+  assign {head_lane, head_bin, head_pixel, head_weight} = head_q;
   assign corr_word0 = {2'b10, head_lane, 2'b00, head_bin, head_pixel};
   assign corr_word1 = {2'b00, cur_line, 7'd0, head_weight};
 

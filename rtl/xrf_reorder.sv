@@ -17,6 +17,8 @@ module xrf_reorder
 
   input  logic        smp_valid,
   input  logic [19:0] smp_t,
+  input  logic        prior_valid,
+  input  logic [19:0] prior_t,
   input  logic [19:0] cfg_span,
   input  logic        lane_flush,
 
@@ -90,17 +92,32 @@ module xrf_reorder
 
   logic [19:0] span_age;
   logic        span_due;
+  logic        pair_due;
   logic        full;
   logic        release_fire;
+  logic        window_enable;
 
   assign full         = slot_valid[DEPTH-1];
   assign span_age     = newest_t - slot_t[0];
   assign span_due     = have_sample && !span_age[19] && (span_age >= cfg_span);
-  assign rel_valid    = slot_valid[0] && (flushing || (full && incoming_valid) || span_due);
+  assign rel_valid    = slot_valid[0] && (flushing || (full && incoming_valid) || span_due || pair_due);
   assign rel_t        = slot_t[0];
   assign rel_energy   = slot_energy[0];
   assign release_fire = rel_valid && rel_ready;
   assign insert       = incoming_valid && (!full || release_fire);
+
+  // An event earlier than the second-newest sample of the interpolator's
+  // history leaves whatever SPAN is. Its pair then stays in that history
+  // until two more samples arrive, longer than the window takes to drain.
+  // The compare with the interpolator's stamp is registered, and a change
+  // of the window clears it for a cycle, since slot 0 may then move.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pair_due <= 1'b0;
+    end else begin
+      pair_due <= prior_valid && !window_enable && ts_before(slot_t[0], prior_t);
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Sorted insertion
@@ -168,7 +185,6 @@ module xrf_reorder
   // Window registers
   // -------------------------------------------------------------------------
 
-  logic window_enable;
   logic clk_window;
 
   assign window_enable = insert || release_fire;

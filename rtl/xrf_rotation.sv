@@ -29,6 +29,8 @@ module xrf_rotation
   output logic [POS_W-1:0]             smp_du,
   output logic [RECIP_W-1:0]           smp_r,
   output logic                         smp_first,
+  output logic                         smp_in_line,
+  output logic                         smp_parity,
   output logic                         lane_flush,
 
   // Bank table
@@ -36,15 +38,11 @@ module xrf_rotation
   output logic [BANKS-1:0][PIX_W-1:0]  bank_pixel,
   output logic [BANKS-1:0]             bank_pend,
   output logic [BANKS-1:0][PIX_W-1:0]  bank_next,
-
-  // Stamps that bound the line's events
-  output logic                         line_gate,
-  output logic                         line_closed,
-  output logic [TS_W-1:0]              line_open_t,
-  output logic [TS_W-1:0]              line_close_t,
+  output logic                         line_parity,
 
   // Sweep
   input  logic [LANES-1:0][TS_W-1:0]   lane_horizon,
+  input  logic [LANES-1:0]             lane_held,
   input  logic                         corr_empty,
   output logic                         sweep_valid,
   output logic [1:0]                   sweep_lane,
@@ -95,6 +93,7 @@ module xrf_rotation
   logic [POS_W-1:0] sample_du;
   logic [RECIP_W-1:0] sample_r;
   logic             sample_first;
+  logic             sample_in_line;
 
   logic             sweeping;
   logic             sweep_phase;
@@ -113,6 +112,8 @@ module xrf_rotation
   logic             crossing_due;
   logic             crossing_now;
   logic             line_end;
+  logic             line_cut;
+  logic             arrival_in_line;
   logic             start_due;
   logic             mark_due;
   logic [1:0]       mark_bank;
@@ -154,6 +155,11 @@ module xrf_rotation
   assign forward_now  = sample_pending && !crossing_due && !start_due && !mark_due;
   assign crossing_now = crossing_due && !sweep_end && !mark_due;
   assign line_end     = crossing_now && (next_centre == pixels_wide);
+  assign line_cut     = flush_now && (line_state == LINE_RUN);
+
+  // A sample lies in the line when the line has started, and has been
+  // neither ended nor cut by a flush, before the sample's own crossings.
+  assign arrival_in_line = start_due || ((line_state == LINE_RUN) && !line_cut && !line_end);
 
   assign sweep_end = sweeping && !sweep_phase && (sweep_lane_count == 2'd3) && (sweep_bin_count == '1);
 
@@ -245,29 +251,13 @@ module xrf_rotation
     end
   end
 
-  // The sample that starts a line opens its events, and the crossing of
-  // the last centre or a flush closes them, at the newest stamp.
+  // Each line start toggles the parity, so that the lanes can tell the
+  // samples of the running line from those of the line before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_gate    <= 1'b0;
-      line_closed  <= 1'b0;
-      line_open_t  <= '0;
-      line_close_t <= '0;
-    end else begin
-      if (start_due && (line_state == LINE_ARMED)) begin
-        line_gate   <= 1'b1;
-        line_closed <= 1'b0;
-        line_open_t <= sample_t;
-      end else if ((line_state == LINE_RUN) && flush_now) begin
-        line_closed  <= 1'b1;
-        line_close_t <= smp_t;
-      end else if (line_end) begin
-        line_closed  <= 1'b1;
-        line_close_t <= sample_t;
-      end else if (line_state == LINE_IDLE) begin
-        line_gate   <= 1'b0;
-        line_closed <= 1'b0;
-      end
+      line_parity <= 1'b0;
+    end else if (start_due) begin
+      line_parity <= !line_parity;
     end
   end
 
@@ -297,20 +287,25 @@ module xrf_rotation
       sample_du      <= '0;
       sample_r       <= '0;
       sample_first   <= 1'b0;
+      sample_in_line <= 1'b0;
       smp_valid      <= 1'b0;
       smp_t          <= '0;
       smp_u          <= '0;
       smp_du         <= '0;
       smp_r          <= '0;
       smp_first      <= 1'b0;
+      smp_in_line    <= 1'b0;
+      smp_parity     <= 1'b0;
     end else begin
       smp_valid <= sample_pending && (forward_now || enc_valid_o);
       if (sample_pending && (forward_now || enc_valid_o)) begin
-        smp_t     <= sample_t;
-        smp_u     <= sample_u;
-        smp_du    <= sample_du;
-        smp_r     <= sample_r;
-        smp_first <= sample_first;
+        smp_t       <= sample_t;
+        smp_u       <= sample_u;
+        smp_du      <= sample_du;
+        smp_r       <= sample_r;
+        smp_first   <= sample_first;
+        smp_in_line <= sample_in_line && !line_cut;
+        smp_parity  <= line_parity;
       end
 
       if (enc_valid_o) begin
@@ -320,8 +315,11 @@ module xrf_rotation
         sample_du      <= enc_du;
         sample_r       <= enc_r;
         sample_first   <= enc_first;
+        sample_in_line <= arrival_in_line;
       end else if (forward_now) begin
         sample_pending <= 1'b0;
+      end else if (line_cut) begin
+        sample_in_line <= 1'b0;
       end
     end
   end
@@ -391,13 +389,16 @@ module xrf_rotation
   // Sweep sequencing
   // -------------------------------------------------------------------------
 
+  // A lane held for a pending bank counts as past the crossing. Its held
+  // event and every event behind it that is not late lie at least two
+  // pixels above the one retired next, so none of them has a share there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       horizon_ok <= 1'b0;
     end else begin
       horizon_ok <= 1'b1;
       for (int l = 0; l < LANES; l++) begin
-        if (!ts_at_or_after(lane_horizon[l], cross_time[retire_next[1:0]])) begin
+        if (!lane_held[l] && !ts_at_or_after(lane_horizon[l], cross_time[retire_next[1:0]])) begin
           horizon_ok <= 1'b0;
         end
       end

@@ -45,7 +45,7 @@ module xrf_spi
   input  logic [LANES-1:0][COUNT_W-1:0]   cnt_corrected
 );
 
-  localparam logic [31:0]         ID_VALUE            = 32'h5852_4601;
+  localparam logic [31:0]         ID_VALUE            = 32'h5852_4603;
   localparam logic [RECIP_W-1:0]  INV_PITCH_RESET     = 24'h01_0000;
   localparam logic [PIX_W-1:0]    PIXELS_RESET        = 16'd16;
   localparam logic [LINE_W-1:0]   LINES_RESET         = 14'd1;

@@ -39,7 +39,7 @@ module xrf_tap (
   localparam logic [3:0]  IR_BIST_RUN    = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1584_6001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h3584_6001;
 
   // -------------------------------------------------------------------------
   // Controller
@@ -199,7 +199,8 @@ module xrf_tap (
 
   // A run completes at a high acknowledge that follows a low one seen after
   // the request was set, so an acknowledge left high by the previous run is
-  // never taken for the new one.
+  // never taken for the new one. An Update-DR while the request is pending
+  // leaves the handshake as it is and is answered by the run in progress.
   logic ack_synced;
   logic ack_low_seen;
   logic request_write;
@@ -212,7 +213,7 @@ module xrf_tap (
     .sync_out (ack_synced)
   );
 
-  assign request_write = (state == UPDATE_DR) && select_bist_run && dr_shift[0];
+  assign request_write = (state == UPDATE_DR) && select_bist_run && dr_shift[0] && !bist_req;
   assign run_complete  = bist_req && ack_synced && ack_low_seen;
 
   always_ff @(posedge clk_tck or negedge rst_tck_n) begin
