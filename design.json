@@ -70,11 +70,11 @@
    "+test=late",
    "+test=bursty",
    "+test=lines",
-   "+test=config",
+   "+test=long_line,config",
    "+test=tap",
    "+test=errors",
    "+test=resets",
-   "+test=model",
+   "+test=model,double_cross,correction_burst,slow_events,bist_handshake",
    "+test=resets +seed=3",
    "+test=late +seed=2",
    "+test=retire"

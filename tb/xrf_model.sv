@@ -14,6 +14,7 @@ package xrf_model_pkg;
   localparam int     LANES         = 4;
   localparam int     BINS          = 1024;
   localparam int     COUNTER_MAX   = 16'hFFFF;
+  localparam int     QUEUE_DEPTH   = 32;
 
   typedef enum int {ITEM_SAMPLE, ITEM_RUN_SET, ITEM_RUN_CLEAR, ITEM_FLUSH} item_kind_e;
   typedef enum int {WORD_ACCEPT, WORD_REFUSED, WORD_UNSURE, WORD_CUT} word_fate_e;
@@ -108,6 +109,7 @@ package xrf_model_pkg;
     int          epoch;
     int          line;
     int unsigned pixels;
+    longint      start_stamp;
   } line_t;
 
   typedef struct {
@@ -115,6 +117,16 @@ package xrf_model_pkg;
     int          line;
     int          pixel;
   } record_key_t;
+
+  // Words of one lane whose shares for a swept pixel become corrections
+  // while the queue cannot drain
+  typedef struct {
+    int          lane;
+    int          first;
+    int          last;
+    int          pixel;
+    int          queued;
+  } queue_burst_t;
 
   typedef struct {
     longint      count;
@@ -134,6 +146,7 @@ package xrf_model_pkg;
     word_t          words [$];
     snapshot_t      snapshots [$];
     longint         clear_counts [$];
+    queue_burst_t   bursts [$];
 
     sample_t        samples [$];
     line_t          lines [$];
@@ -192,6 +205,18 @@ package xrf_model_pkg;
 
     function void add_snapshot(snapshot_t snapshot);
       snapshots.push_back(snapshot);
+    endfunction
+
+    // The lane's words from index first to last each send a correction for
+    // pixel, and the queue is empty before the first of them
+    function void add_correction_burst(int lane, int first, int last, int pixel);
+      queue_burst_t burst;
+      burst.lane   = lane;
+      burst.first  = first;
+      burst.last   = last;
+      burst.pixel  = pixel;
+      burst.queued = 0;
+      bursts.push_back(burst);
     endfunction
 
     static function longint key(int epoch, int line, int pixel, int lane, int bin);
@@ -295,9 +320,10 @@ package xrf_model_pkg;
             // Line start
             if (state == 1 && have_previous && sample.u < 0 && sample.u > previous.u) begin
               line_t entry;
-              entry.epoch  = epoch;
-              entry.line   = line;
-              entry.pixels = map_pixels;
+              entry.epoch       = epoch;
+              entry.line        = line;
+              entry.pixels      = map_pixels;
+              entry.start_stamp = sample.stamp;
               lines.push_back(entry);
               line_id  = lines.size() - 1;
               assigned = 0;
@@ -377,9 +403,22 @@ package xrf_model_pkg;
       return low - 1;
     endfunction
 
-    function void add_share(int line_id, int assigned, int retired_below, int pixel, int lane, int bin, int units,
-                            ref int outside);
-      if (line_id >= 0 && pixel >= retired_below && pixel < int'(lines[line_id].pixels) && pixel <= assigned) begin
+    // A correction that finds the queue full is dropped
+    function bit queue_full(int word, int pixel);
+      foreach (bursts[b]) begin
+        if (words[word].lane == bursts[b].lane && word >= bursts[b].first && word <= bursts[b].last
+            && pixel == bursts[b].pixel) begin
+          bursts[b].queued++;
+          return bursts[b].queued > QUEUE_DEPTH;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void add_share(int word, int line_id, int assigned, int retired_below, int pixel, int lane, int bin,
+                            int units, ref int outside);
+      if (line_id >= 0 && pixel >= retired_below && pixel < int'(lines[line_id].pixels) && pixel <= assigned
+          && !queue_full(word, pixel)) begin
         longint k;
         k = key(lines[line_id].epoch, lines[line_id].line, pixel, lane, bin);
         if (!expected.exists(k)) begin
@@ -429,6 +468,7 @@ package xrf_model_pkg;
           end else begin
             sample_t earlier;
             sample_t later;
+            int      line_id;
             longint  a;
             int      u;
             int      pixel;
@@ -441,9 +481,16 @@ package xrf_model_pkg;
             pixel  = pixel_of(u);
             f      = fraction_of(u);
             bin    = bin_of(words[i].energy);
-            add_share(later.line_id, later.assigned, words[i].retired_below, pixel, words[i].lane, bin, 256 - f, outside);
+
+            // Whole stamps, never taken modulo 2^20, decide line membership
+            // for a line of any length
+            line_id = later.line_id;
+            if (line_id >= 0 && words[i].stamp < lines[line_id].start_stamp) begin
+              line_id = -1;
+            end
+            add_share(i, line_id, later.assigned, words[i].retired_below, pixel, words[i].lane, bin, 256 - f, outside);
             if (f != 0) begin
-              add_share(later.line_id, later.assigned, words[i].retired_below, pixel + 1, words[i].lane, bin, f, outside);
+              add_share(i, line_id, later.assigned, words[i].retired_below, pixel + 1, words[i].lane, bin, f, outside);
             end
           end
         end
@@ -452,7 +499,18 @@ package xrf_model_pkg;
       end
     endfunction
 
+    // Tests may evaluate before the final checks do, so every result is
+    // built afresh
     function void evaluate();
+      samples.delete();
+      lines.delete();
+      records.delete();
+      expected.delete();
+      word_old.delete();
+      word_outside.delete();
+      foreach (bursts[b]) begin
+        bursts[b].queued = 0;
+      end
       build_samples();
       process_words();
     endfunction

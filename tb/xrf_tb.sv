@@ -83,8 +83,8 @@ module xrf_tb;
   localparam int ADDR_ENC_INTERVAL = 7'h09;
   localparam int ADDR_COUNT_BASE   = 7'h10;
 
-  localparam int CHIP_ID           = 32'h5852_4601;
-  localparam int TAP_IDCODE        = 32'h1584_6001;
+  localparam int CHIP_ID           = 32'h5852_4603;
+  localparam int TAP_IDCODE        = 32'h3584_6001;
   localparam int RECORD_HALFWORDS  = 8194;
 
   localparam int STATUS_CONFIG_BUSY   = 0;
@@ -105,6 +105,18 @@ module xrf_tb;
   // ===========================================================================
 
   string       test_name;
+  string       test_names [$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
   int          seed;
   real         core_period_ns;
   real         sys_phase_ns;
@@ -141,7 +153,8 @@ module xrf_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 10.0;
     end
-    random = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    split_tests();
+    random = new(longint'(seed) * 1000003 + longint'(test_names[0].len()) * 7919 + longint'(test_names[0][0]));
     for (int lane = 0; lane < LANES; lane++) begin
       spectrum[lane] = new(lane);
     end
@@ -1220,14 +1233,16 @@ module xrf_tb;
     int          pixel;
     int unsigned words [];
     real         start_ns;
+    real         end_ns;
   endclass
 
   typedef struct {
-    int segment;
-    int record_index;
-    int lane;
-    int bin;
-    int units;
+    int  segment;
+    int  record_index;
+    int  lane;
+    int  bin;
+    int  units;
+    real end_ns;
   } correction_t;
 
   observed_record records [$];
@@ -1262,6 +1277,7 @@ module xrf_tb;
       record.line     = (out_words[0] >> 16) & 14'h3FFF;
       record.pixel    = out_words[0] & 16'hFFFF;
       record.start_ns = out_start_ns;
+      record.end_ns   = $realtime;
       record.words    = new[4096];
       for (int i = 0; i < 4096; i++) begin
         record.words[i] = out_words[i + 1];
@@ -1283,6 +1299,7 @@ module xrf_tb;
       correction.lane    = (out_words[0] >> 28) & 2'h3;
       correction.bin     = (out_words[0] >> 16) & 10'h3FF;
       correction.units   = out_words[1] & 9'h1FF;
+      correction.end_ns  = $realtime;
       pixel              = out_words[0] & 16'hFFFF;
       line               = (out_words[1] >> 16) & 14'h3FFF;
       if (((out_words[0] >> 26) & 2'h3) != 0 || ((out_words[1] >> 9) & 7'h7F) != 0) begin
@@ -1345,15 +1362,18 @@ module xrf_tb;
     end
   end
 
+  // Records are counted from the start of the current test
+  int test_record_base;
+
   task automatic wait_records(int total, int limit_us);
     real start;
     start = $realtime;
-    while ((records.size() < total || out_in_record) && $realtime - start < limit_us * 1000.0) begin
+    while ((records.size() - test_record_base < total || out_in_record) && $realtime - start < limit_us * 1000.0) begin
       wait_us(1.0);
     end
     wait_us(2.0);
-    if (records.size() < total) begin
-      fail($sformatf("%0d pixel records seen, %0d expected within %0d us", records.size(), total, limit_us));
+    if (records.size() - test_record_base < total) begin
+      fail($sformatf("%0d pixel records seen, %0d expected within %0d us", records.size() - test_record_base, total, limit_us));
     end
   endtask
 
@@ -1639,7 +1659,17 @@ module xrf_tb;
   initial begin
     #0.5;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
-      watchdog_us = (test_name == "retire") ? 8000 : 4000;
+      watchdog_us = 0;
+      foreach (test_names[i]) begin
+        case (test_names[i])
+          "retire":           watchdog_us += 8000;
+          "slow_events":      watchdog_us += 1500;
+          "long_line":        watchdog_us += 13000;
+          "double_cross":     watchdog_us += 3000;
+          "correction_burst": watchdog_us += 1500;
+          default:            watchdog_us += 4000;
+        endcase
+      end
     end
     #(real'(watchdog_us) * 1000.0);
     $display("ERROR watchdog: test %s still running after %0d us", test_name, watchdog_us);
@@ -1941,14 +1971,12 @@ module xrf_tb;
     full_window_older();
   endtask
 
-  // Section 7.1: every lane holds A, B, C and D, stamped less than SPAN
-  // before the newest sample, and then receives E, older than all four. A
-  // leaves as E is placed and is bracketed, since its pair is among the last
-  // four samples. E stays in the window as its oldest event and leaves by
-  // SPAN two samples later, when its pair has left the last four, so it is
-  // OLD, and so are B, C and D, which leave by SPAN four samples later. A
-  // design that passes E straight through counts E's bin instead of A's, and
-  // one that releases the newest event counts D's.
+  // Section 7.1: every lane holds A, B, C and D, stamped between the two
+  // newest samples, and then receives E, older than all four. A leaves as E
+  // is placed, and E, earlier than the second-newest sample, leaves next.
+  // Both pairs are among the last four samples, so both are counted in
+  // pixels 0 and 1. B, C and D leave when the next sample arrives and are
+  // counted as well. No event is OLD, although SPAN spans four samples.
   task automatic full_window_older();
     localparam int INTERVAL = 64;
     localparam int SPAN     = 256;
@@ -1972,12 +2000,10 @@ module xrf_tb;
     newest = enc_last_count;
 
     // A to D, then E, in bins 100 to 500 plus ten times the lane. E completes
-    // at newest + 29 and leaves by SPAN at the sample stamped newest + 128, B
-    // to D at the one stamped newest + 256.
-    stamp = '{newest - 2 * INTERVAL + 5, newest - INTERVAL + 5, newest - INTERVAL + 9, newest - INTERVAL + 13,
+    // at newest + 29, and B to D leave with the sample stamped newest + 64.
+    stamp = '{newest - INTERVAL + 3, newest - INTERVAL + 5, newest - INTERVAL + 9, newest - INTERVAL + 13,
               newest - 3 * INTERVAL + 5};
-    leave = '{newest + 29, newest + 4 * INTERVAL + 6, newest + 4 * INTERVAL + 6, newest + 4 * INTERVAL + 6,
-              newest + 2 * INTERVAL + 6};
+    leave = '{newest + 29, newest + INTERVAL + 6, newest + INTERVAL + 6, newest + INTERVAL + 6, newest + 29};
     for (int lane = 0; lane < LANES; lane++) begin
       for (int i = 0; i < 5; i++) begin
         word_plan_t plan;
@@ -2004,8 +2030,8 @@ module xrf_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       int leaving;
       int placed;
-      if (counts.values[lane][CNT_OLD] != 4) begin
-        fail($sformatf("full window: lane %0d OLD %0d, expected 4 (B, C, D and the older E)", lane,
+      if (counts.values[lane][CNT_OLD] != 0) begin
+        fail($sformatf("full window: lane %0d OLD %0d, expected 0 with every pair among the last four samples", lane,
                        counts.values[lane][CNT_OLD]));
       end
       leaving = 0;
@@ -2014,8 +2040,8 @@ module xrf_tb;
         leaving += records[base + pixel].words[lane * BINS + bin_of(400 + 40 * lane)];
         placed  += records[base + pixel].words[lane * BINS + bin_of(2000 + 40 * lane)];
       end
-      if (leaving != 256 || placed != 0) begin
-        fail($sformatf("full window: lane %0d holds %0d units of A and %0d of E in pixels 0 and 1, expected 256 and 0",
+      if (leaving != 256 || placed != 256) begin
+        fail($sformatf("full window: lane %0d holds %0d units of A and %0d of E in pixels 0 and 1, expected 256 each",
                        lane, leaving, placed));
       end
     end
@@ -3202,6 +3228,460 @@ module xrf_tb;
     retire_pending();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Events at a low rate with SPAN at its reset value
+  // ---------------------------------------------------------------------------
+
+  // Section 7.1: with an encoder word every 16 sys cycles, SPAN at its reset
+  // value of 64 covers four intervals, as many as the samples that the
+  // interpolator keeps. Each event must still leave the window while its
+  // pair is among them, because two later samples arrive long before SPAN
+  // has passed.
+  task automatic test_slow_events();
+    string     rule = "an event that is not late leaves the window once two later samples have arrived";
+    int        interval;
+    int        latency;
+    snapshot_t counts;
+
+    bring_up();
+    stage_place(-384);
+    interval = 16;
+    void'($value$plusargs("enc_interval=%d", interval));
+
+    // The bench's encoder needs four sys cycles for its bytes. An ENC_LATENCY
+    // of 3 then stamps each sample one cycle after its latch.
+    latency = random.range(3, 6);
+    encoder_start(interval, (latency < 4) ? 4 : latency);
+    config_write(ADDR_INV_PITCH, 24'h010000);
+    config_write(ADDR_PIXELS, 4);
+    config_write(ADDR_LINES, 1);
+    config_write(ADDR_ENC_LATENCY, latency);
+    sys_wait(200);
+    control_write(1'b0, 1'b0, 1'b0, 1'b1);
+    lanes_set(GEN_RANDOM, 3, 5, 56, 196);
+    sys_wait(200);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    stage_move_to(-32, 256, 500);
+    stage_move_to(4 * 256 + 32, 256, core_to_sys(8600));
+    lanes_stop();
+    wait_us(3.0);
+    snapshot_all(counts);
+    wait_records(4, 400);
+    check_status_bits(32'h0006, 32'h0004, "map done");
+    check_corrected(counts);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (counts.values[lane][CNT_OLD] != 0) begin
+        fail($sformatf("slow events: lane %0d OLD %0d at SPAN 64 and interval %0d, expected 0; %s", lane,
+                       counts.values[lane][CNT_OLD], interval, rule));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A line longer than 2^19 sys cycles
+  // ---------------------------------------------------------------------------
+
+  // Section 6.2: a line keeps every event stamped from its start sample to
+  // the sample that ends it, however long it runs. The stage holds at pixel
+  // -0.25 and then takes 2^19 sys cycles to reach pixel 1.5, so the events
+  // of pixels 1 to 3 lie 2^19 or more after the start sample, where a stamp
+  // comparison modulo 2^20 turns over. Events of the hold that share pixel 0
+  // are stamped before the start sample and count in OUTSIDE.
+  task automatic test_long_line();
+    localparam int     INTERVAL = 1000;
+    localparam longint TURN     = longint'(1) << 19;
+    string     rule = "a line holds every event stamped from its start sample to its end sample, at any length";
+    longint    line_end;
+    longint    start;
+    int        beyond [LANES];
+    snapshot_t counts;
+
+    bring_up();
+    stage_place(-64);
+    encoder_start(INTERVAL, 4);
+    config_write(ADDR_PIXELS, 4);
+    config_write(ADDR_SPAN, 200);
+    config_write(ADDR_ENC_LATENCY, 4);
+    lanes_set(GEN_RANDOM, 3, 3, 2496, 3496);
+    sys_wait(2 * INTERVAL);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    sys_wait(2 * INTERVAL);
+    stage_move_to(384, 448, TURN);
+    stage_move_to(4 * 256 + 32, 256, 8000);
+    line_end = ts_now;
+    lanes_stop();
+    wait_us(3.0);
+    snapshot_all(counts);
+    wait_records(4, 400);
+    check_status_bits(32'h0006, 32'h0004, "map done");
+    check_corrected(counts);
+
+    // Events of the line stamped 2^19 or more after its start
+    model.evaluate();
+    start = model.lines[0].start_stamp;
+    foreach (model.words[i]) begin
+      if (model.words[i].fate == WORD_ACCEPT && model.words[i].stamp >= start + TURN && model.words[i].stamp < line_end) begin
+        beyond[model.words[i].lane]++;
+      end
+    end
+    note($sformatf("line started at stamp %0d; events 2^19 or more later per lane: %0d %0d %0d %0d", start, beyond[0],
+                   beyond[1], beyond[2], beyond[3]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      int wanted;
+      wanted = model.counter(lane, CNT_OUTSIDE, NEVER, counts.count);
+      if (beyond[lane] == 0) begin
+        fail($sformatf("bench: lane %0d has no event stamped 2^19 or more sys cycles into the line", lane));
+      end
+      if (counts.values[lane][CNT_OUTSIDE] != wanted) begin
+        fail($sformatf("long line: lane %0d OUTSIDE %0d, expected %0d with %0d events 2^19 or more into the line; %s",
+                       lane, counts.values[lane][CNT_OUTSIDE], wanted, beyond[lane], rule));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Samples that cross two or three centres
+  // ---------------------------------------------------------------------------
+
+  // Design specification, section 6.2: 51 core cycles from the completion of
+  // the sample that lets the horizons pass a crossing to the first half-word
+  // of the record. Of these, 35 are the encoder path, whose 2 cycles for the
+  // crossings are spent again for each centre that the sample crosses, and
+  // 16 run from the moment the sweep may start.
+  localparam int SWEEP_CYCLES    = 51;
+  localparam int CROSSING_CYCLES = 2;
+  localparam int START_CYCLES    = 16;
+
+  // Time of the clk_sys edge at which the timestamp counter reads a count
+  function automatic real count_time_ns(longint count);
+    return real'(sys_edge_from(release_ps + 1) + (count + ORIGIN_EDGES - 1) * SYS_PERIOD_PS) / 1000.0;
+  endfunction
+
+  // Section 6.4: a retiring pixel is swept once every lane's horizon has
+  // passed its crossing, the pixel before it has been swept and the queue
+  // is empty. Each record of the segment's first line must therefore start
+  // by the later of two times: the delay above after the first sample
+  // stamped SPAN or more after its crossing, and START_CYCLES after the
+  // record or correction record before it.
+  task automatic check_sweep_times(int base, int pixels, int span, real wait_limit_us);
+    string  rule = "a pixel is swept once the horizons pass its crossing and the pixel before it is sent";
+    int     first_centre [];
+    int     crossed [];
+    real    horizon_ns [];
+    real    sweep_ns [];
+    int     segment;
+
+    // Centres that each sample of the line crosses
+    model.evaluate();
+    first_centre = new[model.samples.size()];
+    crossed      = new[model.samples.size()];
+    for (int k = 1; k < model.samples.size(); k++) begin
+      int last;
+      first_centre[k] = (model.samples[k - 1].u >>> 16) + 1;
+      last            = model.samples[k].u >>> 16;
+      if (first_centre[k] < 0) begin
+        first_centre[k] = 0;
+      end
+      if (last > pixels) begin
+        last = pixels;
+      end
+      crossed[k] = 0;
+      if (model.samples[k].line_id == 0 && model.samples[k].u > model.samples[k - 1].u && last >= first_centre[k]) begin
+        crossed[k] = last - first_centre[k] + 1;
+        note($sformatf("sample stamped %0d crosses centres %0d to %0d", model.samples[k].stamp, first_centre[k], last));
+      end
+    end
+
+    // Completion of the first sample stamped SPAN or more after the crossing
+    // of centre q + 1, which retires pixel q, and the record start it allows
+    horizon_ns = new[pixels];
+    sweep_ns   = new[pixels];
+    foreach (horizon_ns[q]) begin
+      horizon_ns[q] = -1.0;
+    end
+    for (int k = 1; k < model.samples.size(); k++) begin
+      for (int centre = first_centre[k]; centre < first_centre[k] + crossed[k]; centre++) begin
+        if (centre >= 1) begin
+          for (int pass = k; pass < model.samples.size(); pass++) begin
+            if (model.samples[pass].stamp >= model.samples[k].stamp + span) begin
+              horizon_ns[centre - 1] = count_time_ns(model.samples[pass].count);
+              sweep_ns[centre - 1]   = horizon_ns[centre - 1]
+                                     + (SWEEP_CYCLES + CROSSING_CYCLES * crossed[pass]) * core_period_ns;
+              break;
+            end
+          end
+        end
+      end
+    end
+    foreach (horizon_ns[q]) begin
+      if (horizon_ns[q] < 0.0) begin
+        fail($sformatf("bench: no sample passes the crossing that retires pixel %0d by SPAN", q));
+        return;
+      end
+    end
+
+    // Each record in turn, from the bus as it stands
+    segment = models.size() - 1;
+    for (int q = 0; q < pixels; q++) begin
+      real bus_free_ns;
+      real bound_ns;
+      bit  started;
+      do begin
+        bus_free_ns = (q > 0) ? records[base + q - 1].end_ns : 0.0;
+        foreach (corrections[c]) begin
+          if (corrections[c].segment == segment && corrections[c].end_ns > bus_free_ns
+              && (base + q >= records.size() || corrections[c].end_ns < records[base + q].start_ns)) begin
+            bus_free_ns = corrections[c].end_ns;
+          end
+        end
+        bound_ns = sweep_ns[q];
+        if (q > 0 && bus_free_ns + START_CYCLES * core_period_ns > bound_ns) begin
+          bound_ns = bus_free_ns + START_CYCLES * core_period_ns;
+        end
+        started = records.size() > base + q || (out_in_record && out_is_pixel);
+        if (!started && $realtime > bound_ns + wait_limit_us * 1000.0) begin
+          fail($sformatf("sweep rule: no record of pixel %0d %0.1f us after its bound, with no flush; %s", q,
+                         ($realtime - bound_ns) / 1000.0, rule));
+          return;
+        end
+        if (!started) begin
+          wait_us(1.0);
+        end
+      end while (!started);
+      while (records.size() <= base + q) begin
+        wait_us(1.0);
+      end
+      note($sformatf("record of pixel %0d starts %0d core cycles before its bound", q,
+                     int'((bound_ns - records[base + q].start_ns) / core_period_ns)));
+      if (records[base + q].start_ns > bound_ns + 0.001) begin
+        fail($sformatf("sweep rule: record of pixel %0d starts %0d core cycles after its bound; %s", q,
+                       int'((records[base + q].start_ns - bound_ns) / core_period_ns), rule));
+      end
+    end
+  endtask
+
+  // One word on every lane stamped five sys cycles before the next sample.
+  // Its pixel is the last that the sample reaches, so at a sample that
+  // crosses two or three centres it has a share for a pixel whose bank a
+  // pixel retiring at that sample still holds.
+  task automatic words_before_sample();
+    longint latch;
+    latch = enc_next_latch;
+    while (ts_now < latch - 40) begin
+      sys_wait(1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mode[lane] = GEN_OFF;
+      if (lane_busy[lane] && lane_position[lane] == 0) begin
+        lane_busy[lane] = 1'b0;
+        lane_gap[lane]  = 0;
+      end
+    end
+    wait_lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_plan_t plan;
+      plan            = fixed_word(spectrum[lane].energy(random), 0, 0);
+      plan.latency    = 3;
+      plan.start_edge = latch - 5 + ORIGIN_EDGES;
+      lane_queue[lane].push_back(plan);
+    end
+    wait_lanes_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mode[lane] = GEN_RANDOM;
+    end
+    while (ts_now <= latch) begin
+      sys_wait(1);
+    end
+  endtask
+
+  // Sections 6.3 and 6.4: the encoder interval is 2.1 to 2.9 dwells, so each
+  // sample in the line crosses two or three centres. The pixels that it
+  // assigns wait for banks that pixels retiring at the same sample still
+  // hold, and events with shares for them are held. The records must still
+  // come by the sweep rule alone, with no flush.
+  task automatic test_double_cross();
+    int        pixels;
+    int        dwell;
+    int        interval;
+    longint    line_end;
+    snapshot_t counts;
+
+    bring_up();
+    pixels   = random.range(5, 7);
+    dwell    = core_to_sys(random.range(8300, 9100));
+    interval = dwell * random.range(210, 290) / 100;
+    note($sformatf("%0d pixels, dwell %0d sys cycles, encoder interval %0d", pixels, dwell, interval));
+    stage_place(-384);
+    encoder_start(interval, 6);
+    config_write(ADDR_PIXELS, pixels);
+    config_write(ADDR_SPAN, 16);
+    config_write(ADDR_ENC_LATENCY, 6);
+    lanes_set(GEN_RANDOM, 3, 15, 1096, 1996);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+
+    // Moving from one dwell before a latch puts the first sample in motion
+    // at pixel -0.5, where it starts the line
+    while (ts_now != enc_next_latch - dwell) begin
+      sys_wait(1);
+    end
+    fork
+      stage_move_to(pixels * 256 + 16, 256, dwell);
+      while (enc_latch_x < pixels * 256) begin
+        words_before_sample();
+      end
+    join
+    line_end = enc_latch_count;
+    lanes_stop();
+    while (ts_now < line_end + interval + 8) begin
+      sys_wait(1);
+    end
+    check_sweep_times(0, pixels, 16, 20.0);
+    wait_us(3.0);
+    snapshot_all(counts);
+    check_status_bits(32'h0006, 32'h0004, "map done without a flush");
+    check_corrected(counts);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bursts of corrections
+  // ---------------------------------------------------------------------------
+
+  // Lane 0 gets late words for swept bins 0 to last_bin of the pixel whose
+  // record is on the bus, stamped inside the pixel in the encoder interval
+  // before the crossing that retired it, so each gives one correction. They
+  // start once the record has sent lane 0's bin swept_bin, and ordinary
+  // words stamped at their first byte follow, one every 100 sys cycles.
+  // Samples are stamped at their latch, as ENC_LATENCY is the transfer time.
+  task automatic late_burst(int pixel, int events, int gap, int last_bin, int swept_bin, int ordinary,
+                            output int first_word, output int last_word);
+    longint      crossing;
+    longint      previous;
+    int          u_before;
+    int          du;
+    int unsigned r;
+    int          offset;
+    while (enc_latch_x < (pixel + 1) * 256) begin
+      sys_wait(1);
+    end
+    crossing = enc_last_count;
+    previous = enc_previous_count;
+
+    // Offsets from the previous sample at which events still lie in the pixel
+    u_before = position_to_u(int'(enc_previous_x), cfg_origin, cfg_inv_pitch);
+    du       = position_to_u(int'(enc_last_x), cfg_origin, cfg_inv_pitch) - u_before;
+    r        = reciprocal(crossing - previous);
+    offset   = 0;
+    while (offset + 1 < crossing - previous && pixel_of(interpolate(u_before, offset + 1, du, r)) == pixel) begin
+      offset++;
+    end
+    lane_mode[0] = GEN_OFF;
+    if (lane_busy[0] && lane_position[0] == 0) begin
+      lane_busy[0] = 1'b0;
+      lane_gap[0]  = 0;
+    end
+    wait_lane_idle(0);
+    while (!(out_in_record && out_is_pixel && records.size() - test_record_base == pixel && out_count >= 2 + 2 * (swept_bin + 1))) begin
+      sys_wait(1);
+    end
+    if ((out_words[0] & 16'hFFFF) != pixel) begin
+      fail($sformatf("bench: record of pixel %0d on the bus, expected pixel %0d", out_words[0] & 16'hFFFF, pixel));
+    end
+
+    first_word = model.words.size();
+    for (int i = 0; i < events; i++) begin
+      word_plan_t plan;
+      plan             = fixed_word(4 * (last_bin * i / (events - 1)), gap, 0);
+      plan.fixed_stamp = 1'b1;
+      plan.stamp       = previous + offset * i / (events - 1);
+      lane_queue[0].push_back(plan);
+    end
+    wait_lane_idle(0);
+    last_word = model.words.size() - 1;
+
+    for (int i = 0; i < ordinary; i++) begin
+      word_plan_t plan;
+      plan         = fixed_word(spectrum[0].energy(random), 96, 0);
+      plan.latency = 3;
+      lane_queue[0].push_back(plan);
+    end
+    wait_lane_idle(0);
+    lane_mode[0] = GEN_RANDOM;
+  endtask
+
+  // Section 8.3: corrections wait in a queue of 32 that never holds a lane.
+  // In the record of pixel 0, 24 late words one every 5 sys cycles give 24
+  // corrections, and the 8 ordinary words after them reach their pixels. In
+  // the record of pixel 1, 40 late words at the full rate fill the queue,
+  // and the last 8 corrections are dropped and counted in OUTSIDE. The queue
+  // cannot drain during a record and is empty when a record starts, so the
+  // model takes the first 32 of each burst.
+  task automatic test_correction_burst();
+    localparam int INTERVAL = 200;
+    string     rule = "the queue takes 32 corrections, drops one that finds it full and never holds a lane";
+    int        events [2] = '{24, 40};
+    int        first [2];
+    int        last [2];
+    int        seen [2];
+    snapshot_t counts;
+
+    bring_up();
+    stage_place(-384);
+    encoder_start(INTERVAL, 6);
+    config_write(ADDR_PIXELS, 4);
+    config_write(ADDR_SPAN, 8);
+    config_write(ADDR_ENC_LATENCY, 6);
+    lanes_set(GEN_RANDOM, 3, 7, 76, 196);
+    sys_wait(4 * INTERVAL);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    fork
+      begin
+        stage_move_to(192, 256, 500);
+        stage_move_to(576, 256, 9000);
+        stage_move_to(4 * 256 + 32, 256, shortest_dwell());
+      end
+      begin
+        late_burst(0, events[0], 1, 40, 200, 8, first[0], last[0]);
+        late_burst(1, events[1], 0, 39, 48, 0, first[1], last[1]);
+      end
+    join
+    model.add_correction_burst(0, first[0], last[0], 0);
+    model.add_correction_burst(0, first[1], last[1], 1);
+    lanes_stop();
+    wait_us(3.0);
+    snapshot_all(counts);
+    wait_records(4, 400);
+    check_status_bits(32'h0006, 32'h0004, "map done");
+    check_corrected(counts);
+
+    model.evaluate();
+    if (model.counter(0, CNT_OLD, NEVER, counts.count) != 0) begin
+      fail("bench: late words of a burst arrive after their pair has left the last four samples");
+    end
+    seen = '{0, 0};
+    foreach (corrections[c]) begin
+      if (corrections[c].lane == 0 && corrections[c].record_index >= 0 && corrections[c].record_index < 2) begin
+        seen[corrections[c].record_index]++;
+      end
+    end
+    for (int pixel = 0; pixel < 2; pixel++) begin
+      int wanted;
+      wanted = (events[pixel] < QUEUE_DEPTH) ? events[pixel] : QUEUE_DEPTH;
+      if (seen[pixel] != wanted) begin
+        fail($sformatf("correction queue: %0d correction records for the %0d late words in pixel %0d, expected %0d; %s",
+                       seen[pixel], events[pixel], pixel, wanted, rule));
+      end
+    end
+    if (counts.values[0][CNT_OLD] != 0) begin
+      fail($sformatf("correction queue: lane 0 OLD %0d, expected 0; %s", counts.values[0][CNT_OLD], rule));
+    end
+    if (counts.values[0][CNT_OUTSIDE] != model.counter(0, CNT_OUTSIDE, NEVER, counts.count)) begin
+      fail($sformatf("correction queue: lane 0 OUTSIDE %0d, expected %0d; %s", counts.values[0][CNT_OUTSIDE],
+                     model.counter(0, CNT_OUTSIDE, NEVER, counts.count), rule));
+    end
+  endtask
+
+`include "tb/xrf_bist_tests.svh"
+
   initial begin
     string problem;
     error_count  = 0;
@@ -3213,21 +3693,37 @@ module xrf_tb;
       fail({"bench: unsupported core period, ", problem});
       finish();
     end
-    case (test_name)
-      "model":    test_model();
-      "workload": test_workload();
-      "late":     test_late();
-      "bursty":   test_bursty();
-      "lines":    test_lines();
-      "config":   test_config();
-      "tap":      test_tap();
-      "errors":   test_errors();
-      "resets":   test_resets();
-      "retire":   test_retire();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
+    // A run may name several tests, separated by commas. Each starts from a
+    // chip reset, which opens a model segment of its own, and draws its
+    // traffic as it would alone; the clock phases are those of the first.
+    foreach (test_names[i]) begin
+      string name;
+      name = test_names[i];
+      if (i > 0) begin
+        random = new(longint'(seed) * 1000003 + longint'(name.len()) * 7919 + longint'(name[0]));
       end
-    endcase
+      test_record_base = records.size();
+      case (name)
+        "model":    test_model();
+        "workload": test_workload();
+        "late":     test_late();
+        "bursty":   test_bursty();
+        "lines":    test_lines();
+        "config":   test_config();
+        "tap":      test_tap();
+        "errors":   test_errors();
+        "resets":   test_resets();
+        "retire":   test_retire();
+        "slow_events":      test_slow_events();
+        "long_line":        test_long_line();
+        "double_cross":     test_double_cross();
+        "correction_burst": test_correction_burst();
+        "bist_handshake":   test_bist_handshake();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+        end
+      endcase
+    end
     finish();
   end
 

@@ -15,7 +15,7 @@ module bist_tap_tb;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_RUN    = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h1584_6001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h3584_6001;
 
   // -------------------------------------------------------------------------
   // Chip pins
