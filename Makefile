@@ -62,19 +62,19 @@ $(PNR)/1_floorplan.sum: $(B)/synth/xrf_chip.v $(B)/core_period.txt flow/floorpla
 $(PNR)/2_pdn.sum: $(PNR)/1_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/3_place.sum: $(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
+$(PNR)/3_place.sum: $(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/4_cts.sum: $(PNR)/3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(PNR)/4_cts.sum: $(PNR)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/sram_lead.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/5_route.sum: $(PNR)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+$(PNR)/5_route.sum: $(PNR)/4_cts.odb flow/route.tcl flow/sram_lead.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/5_eco.sum: $(PNR)/5_route.odb flow/eco.tcl constraints/xrf_scan.sdc $(FLOW_COMMON) FORCE
+$(PNR)/5_eco.sum: $(PNR)/5_route.odb flow/eco.tcl flow/clock_sinks.tcl flow/sram_lead.tcl constraints/xrf_scan.sdc $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(PNR)/5_fix.sum: $(PNR)/5_eco.odb flow/fix.tcl $(SDC_FLOW) $(FLOW_COMMON) FORCE
+$(PNR)/5_fix.sum: $(PNR)/5_eco.odb flow/fix.tcl flow/clock_sinks.tcl flow/sram_lead.tcl $(SDC_FLOW) $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(PNR)/6_final.sum: $(PNR)/5_fix.odb flow/finish.tcl flow/gds.tcl flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
@@ -152,80 +152,6 @@ spare-table-fault:
 	! python3 scripts/spare_table.py --def tests/cases/spares_untied.def --lef $(SPARE_LEF) \
 	  --table $(SPARES)/fault.csv --summary $(SPARES)/fault.txt --check > $(SPARES)/fault.log 2>&1
 	grep 'FAIL: spare_lane0_00_nand2_1_0 is used: input B is on net' $(SPARES)/fault.log
-
-# ---------------------------------------------------------------------------
-# Metal-only fix
-# ---------------------------------------------------------------------------
-# The released RTL, bench and scripts stay as they are. The fix's changes
-# are the patches in eco/, applied to a copy, and its layout starts from
-# the released database, so that make rebuilds both.
-
-ECO          := $(B)/eco
-ECO_REL      := $(BUILD)/eco
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_CFG      := signoff/xrf_chip_eco.toml
-ECO_SOURCES  := $(RTL) rtl/files.f $(wildcard tb/*) $(wildcard tests/*.sv) design.json design_125.json
-ECO_LIBS      = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-comma        := ,
-space        := $(subst x, ,x)
-
-.PHONY: spare-table spare-table-fault spare-doc metal-eco eco-source eco-synth
-
-$(ECO)/source.sum: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	$(content_stamp)
-
-eco-source: $(ECO)/src/design.json
-$(ECO)/src/design.json: $(ECO)/source.sum
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r rtl tb tests design.json design_125.json $(ECO)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO)/src < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO_REL)/src/rtl/|' $(ECO)/src/rtl/files.f > $(ECO)/src/files.f
-	sed -i 's|"rtl/|"$(ECO_REL)/src/rtl/|; s|"tb/|"$(ECO_REL)/src/tb/|' $(ECO)/src/design.json $(ECO)/src/design_125.json
-
-eco-synth: $(ECO)/synth/xrf_chip.v
-$(ECO)/synth/xrf_chip.v: $(ECO)/src/design.json tools/synth.tcl $(SDC_FLOW)
-	rm -rf $(ECO)/synth
-	mkdir -p $(ECO)/synth
-	$(call synth_cmd,$(ECO)/synth,constraints/xrf_chip.sdc,$(ECO)/src/files.f) > $(ECO)/synth.log 2>&1 \
-	  || { tail -20 $(ECO)/synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(ECO)/synth.log
-
-# The start's netlist without its physical cells
-$(ECO)/base.v: $(PNR)/6_final.odb
-	@mkdir -p $(@D)
-	grep -v -E '^ (sg13g2_fill_|sg13g2_Filler|sg13g2_Corner|bondpad_)' $(PNR)/6_final.v > $@
-
-# Registers whose next state the patched RTL changes, with counterexamples
-$(ECO)/points.json: $(ECO)/synth/xrf_chip.v $(ECO)/base.v tools/eco_diff.sh
-	$(eco_diff_cmd) $(ECO)/diff $(ECO)/synth/xrf_chip.v $(ECO)/base.v $@
-
-$(ECO)/patch.tcl: $(ECO)/points.json $(SPARES)/xrf_chip_spares.csv scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(ECO)/base.v --def $(PNR)/6_final.def --new $(ECO)/synth/xrf_chip.v \
-	  --lib $(subst $(space),$(comma),$(strip $(ECO_LIBS))) --points $(ECO)/points.json \
-	  --spares $(SPARES)/xrf_chip_spares.csv --hold scan_en=0,test_mode=0 --tcl $@ --report $(ECO)/patch.txt
-
-eco_layout = PNR_DIR=$(ECO)/pnr ECO_START=$(PNR)/6_final.odb ECO_PATCH=$(ECO)/patch.tcl ECO_STEP=$(1) \
-             $(call layout_cmd,flow/metal_eco.tcl,$(ECO)/pnr/6_$(1).log) > $(ECO)/pnr/6_$(1).out 2>&1 \
-             || { tail -30 $(ECO)/pnr/6_$(1).out; exit 1; }
-
-# The patched netlist must equal the new RTL's before it is routed
-$(ECO)/pnr/6_connect.v: $(ECO)/patch.tcl $(PNR)/6_final.odb flow/metal_eco.tcl
-	@mkdir -p $(@D)
-	$(call eco_layout,connect)
-	$(eco_diff_cmd) $(ECO)/diff_connect $(ECO)/synth/xrf_chip.v $@ $(ECO)/points_connect.json
-	@python3 -c "import json, sys; sys.exit(1 if json.load(open('$(ECO)/points_connect.json')) else 0)" \
-	  || { echo "the patched netlist still differs from the new RTL's"; rm -f $@; exit 1; }
-
-$(ECO)/pnr.sum: $(ECO)/pnr/6_connect.v $(ECO)/patch.tcl $(PNR)/6_final.odb flow/metal_eco.tcl flow/gds.tcl \
-                flow/stream.py flow/fill.py $(FLOW_COMMON) FORCE
-	$(content_stamp)
-
-metal-eco: $(ECO)/pnr/6_final.odb
-$(ECO)/pnr/6_final.odb: $(ECO)/pnr.sum
-	$(call eco_layout,final)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -323,45 +249,22 @@ final-floorplan: $(PNR)/6_final.odb
 
 OWN_CHECKS := scan-sim bist-sim reset-check hold-share tm2-spacing ir-check signal-layers final-floorplan clock-report \
               clock-report-fault spare-table crossing-windows crossing-windows-fault read-capture read-capture-fault
-ECO_CHECKS := eco-base-layers eco-base-layers-fault eco-spares eco-spares-fault eco-bist-sim eco-bist-sim-fault
 
-# The chip and the 125 MHz grade judge the same layout at their own periods,
-# side by side, while the metal fix is built from the chip's final
-# database; the fix is then judged at both rates while the own checks run.
-# Each sign-off run holds about 10 GB, and four at once with the checks'
-# tools ran 48 GB out of memory in run r19, so no more than two run at a
-# time. Each run has SIGNOFF_JOBS cores and its own log.
-ECO_THREADS  ?= 6
+# The chip and the 125 MHz grade judge the same layout at their own
+# periods, side by side, and the own checks follow. Each sign-off run holds
+# about 10 GB, so no more than two run at a time. Each run has
+# SIGNOFF_JOBS cores and its own log.
 SIGNOFF_JOBS ?= 4
-ECO_GRADE_CFG := signoff/xrf_chip_eco_125.toml
 
 signoff: handoff
 	mkdir -p $(B)/signoff
 	status=0; \
-	$(MAKE) --no-print-directory metal-eco THREADS=$(ECO_THREADS) > $(B)/signoff/metal_eco.log 2>&1 & build=$$!; \
 	signoff run $(GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_125 \
 	  > $(B)/signoff/xrf_chip_125.log 2>&1 & grade=$$!; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip || status=1; \
 	wait $$grade || status=1; \
 	cat $(B)/signoff/xrf_chip_125.log; \
-	eco=0; \
-	if wait $$build; then \
-	  signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco \
-	    > $(B)/signoff/xrf_chip_eco.log 2>&1 & eco=$$!; \
-	  signoff run $(ECO_GRADE_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B)/signoff/xrf_chip_eco_125 \
-	    > $(B)/signoff/xrf_chip_eco_125.log 2>&1 & eco_grade=$$!; \
-	else \
-	  echo "metal fix not built, see $(B)/signoff/metal_eco.log"; status=1; \
-	fi; \
 	for check in $(OWN_CHECKS); do \
-	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	if [ $$eco != 0 ]; then \
-	  wait $$eco || status=1; \
-	  wait $$eco_grade || status=1; \
-	fi; \
-	cat $(B)/signoff/metal_eco.log $(B)/signoff/xrf_chip_eco.log $(B)/signoff/xrf_chip_eco_125.log; \
-	for check in $(ECO_CHECKS); do \
 	  scripts/own_check.sh $$check $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -377,5 +280,4 @@ signoff: handoff
 -include scripts/exceptions.mk
 -include scripts/grade.mk
 -include scripts/kit_decks.mk
--include scripts/eco_checks.mk
 -include scripts/crossing_windows.mk

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 # SRAM clock pins leave the register tree
 # ===========================================================================
 
-# The SRAM clock pins must see the edge about 0.8 ns ahead of the lane
-# registers. They are taken off the clock net before the tree is built, and
+# The SRAM clock pins must see the edge ahead of the registers of their
+# slice by sram_clock_lead (1.00 ns). They are taken off the clock net before the tree is built, and
 # each lane's six pins are fed afterwards by a branch buffer from the root.
 set sram_pins [dict create]
 foreach inst [$block getInsts] {

@@ -50,37 +50,7 @@ proc route_changes {} {
 # A tap or gate whose earliest register leads the latest core register by
 # more than tap_skew_window is made later, as long as its own latest
 # register stays within the latest core register.
-proc clock_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[[$iterm getInst] getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_sdfrbp* $master] && $pin eq "CLK"} {
-                lappend sinks $iterm
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
-# The TAP's falling-edge registers take the clock's fall at their pin, so
-# each register counts the earlier of its two arrivals, its active edge
-proc sink_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [tcl::mathfunc::min [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # A tap buffer takes the edge on A and drives X, a clock gate on CLK and GCLK
 proc unit_pins {unit} {
@@ -233,7 +203,11 @@ proc balance_tck_test_leg {} {
         }
         set input [$branch findITerm A]
         set upstream [$input getNet]
-        set name clk_core_tck_branch_delay_$round
+        set index $round
+        while {[$block findInst clk_core_tck_branch_delay_$index] ne "NULL"} {
+            incr index
+        }
+        set name clk_core_tck_branch_delay_$index
         set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK

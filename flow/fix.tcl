@@ -51,6 +51,75 @@ global_route -start_incremental
 read_extracted 5_fix_start
 report_worst_slack -max
 report_worst_slack -min
+
+# ===========================================================================
+# SPI output register
+# ===========================================================================
+
+# The register that drives spi_miso sits alone on a sys tap next to its pad,
+# and the tap balance pads it as late as the latest sys registers. Where the
+# output misses its margin, delay cells of that tap are taken out as long as
+# the register stays no earlier than the earliest other sys register, so the
+# clk_sys skew does not grow.
+source [file join $flow_dir sram_lead.tcl]
+source [file join $flow_dir clock_sinks.tcl]
+
+proc port_setup_slack {port} {
+    set paths [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc tap_of_register {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set cell [$driver getInst]
+        if {[regexp {^clk_sys_tap_r\d+_c\d+$} [$cell getName]]} {
+            return $cell
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+set block [ord::get_db_block]
+set miso_register [sta::sta_to_db_inst [get_cells u_core.u_spi.spi_miso*]]
+set miso_tap [tap_of_register $miso_register]
+set miso_clock [get_pins [get_full_name [get_cells u_core.u_spi.spi_miso*]]/CLK]
+if {$miso_tap ne {}} {
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_sys_tap_r\d+_c\d+$} [$inst getName]] && $inst ne $miso_tap} {
+            foreach iterm [clock_sinks [[$inst findITerm X] getNet]] {
+                lappend others [sink_arrival $iterm]
+            }
+        }
+    }
+    set earliest [tcl::mathfunc::min {*}$others]
+    while {[port_setup_slack spi_miso] < $SETUP_MARGIN && [own_delay_ahead $miso_tap]} {
+        set delay_cell [[[[$miso_tap findITerm A] getNet] getFirstOutput] getInst]
+        set step [expr {[get_property [get_pins [$miso_tap getName]/A] arrival_max_rise]
+                        - [get_property [get_pins [$delay_cell getName]/A] arrival_max_rise]}]
+        if {[get_property $miso_clock arrival_max_rise] - $step < $earliest} {
+            break
+        }
+        set delay_name [$delay_cell getName]
+        set upstream [remove_branch_delay $miso_tap]
+        if {[$upstream getWire] ne "NULL"} {
+            odb::dbWire_destroy [$upstream getWire]
+        }
+        puts [format "spi_miso tap %s: removed %s, %.3f ns earlier, output slack %.3f ns" \
+            [$miso_tap getName] $delay_name $step [port_setup_slack spi_miso]]
+    }
+}
+
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN -skip_last_gasp
 detailed_placement
 global_route -end_incremental

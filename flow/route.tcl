@@ -21,6 +21,13 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 100 -congestion_report_file [stage_file 5_route_congestion rpt]
 
+# The lane refusal crosses the chip to four synchronizers and must reach
+# them within the window of the interface specification (section 3.1). The
+# fix stage holds its data path to 1.3 ns on the extraction; this repair
+# aims at 1.2 ns on the global routes, while buffers can still be placed.
+set_max_delay 1.2 -ignore_clock_latency -from [get_cells u_core.u_bist.refuse*] \
+    -to [get_pins u_core.u_lane*.u_capture.u_sync_refuse.sync_meta*/D]
+
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -85,7 +85,7 @@ reason = "the 5 pF board load lies above the 16 mA pad's Liberty limit but insid
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
-reason = "the synchronizers are bypassed and the tester holds the clock still around every reset edge"
+reason = "the synchronizers are bypassed, so rst_n reaches every reset pin directly, and the scan constraints time its release 10 ns after a clk_scan edge for recovery and removal"
 
 [[crossing]]
 scheme = "reset"
@@ -147,7 +147,7 @@ reason = "the held core counters are copied into the sys domain only on the sync
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_bist.bist_pass", "u_core.u_bist.bist_refused"]
-reason = "the BIST result is stable while the acknowledge is high and copied on its synchronized edge"
+reason = "the BIST result is loaded only with the acknowledge and has no reset outside test mode, so it holds until the TAP has copied it on the synchronized acknowledge; the next load needs a new request"
 
 # ===========================================================================
 # Scan
