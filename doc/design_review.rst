@@ -108,9 +108,11 @@ Bench runs are named by their ``test=`` argument.
      - A sweep starts only once every lane's release horizon has passed the
        crossing, so only events later than ``SPAN`` become corrections.
        The header is one word and ``out_frame`` marks each record.
-       Corrections wait in a queue of 16 entries and are never dropped,
-       and a full queue holds the lane that produces the next one.
-     - test=workload, test=late
+       Corrections wait in a queue of 32 entries. A correction that
+       finds it full is dropped and counted in ``OUTSIDE``, because a
+       lane held behind a pixel record lost its events to ``OLD``
+       (16 entries with holding until release 2.0).
+     - test=workload, test=late, test=correction_burst
    * - 9
      - The ``jtag_tdo`` budget was eased by moving its reference edge.
        Against the rising edge a falling-edge launch leaves
@@ -284,3 +286,111 @@ below.
        each slice.
      - ``make clock-report`` at both rates, which fails on the release
        1.3 layout and on a fault case
+
+The mends of release 3.0 (the reorder release rule, line membership by
+sample tags, the held lane and the sweeps, the correction queue of 32 with
+drops, and the BIST handshake) were worked through in the same way by a
+reader of the requirements and the specifications alone, with a cycle
+model of one lane for the sweep timing. The cases found are listed below.
+Cases 22 and 23 are read from that model and the documents only; no chip
+simulation has shown or cleared them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - At the shortest dwell with every lane at the full rate (encoder
+       interval 16, ``SPAN`` 8 sys cycles), the events with a share for
+       the pixel that waits for a bank include some stamped just before
+       the crossing sample. Once the bank is free, the lane's horizon
+       passes that crossing only after those events have been
+       interpolated, so the next sweep starts about 17 cycles after the
+       previous one ends, against 6 spare cycles a pixel. In the cycle
+       model the sweeps fall further behind at every pixel, and after
+       about 28 pixels the FIFOs overflow. The same happened under the
+       previous rule, which reported the held stamp as the horizon.
+     - high
+     - Open. Proposed: a lane stops delaying the sweep of pixel ``c``
+       once it has issued or holds an event that is not late with
+       ``p >= c + 1`` and its newest stamp less ``SPAN`` has passed the
+       crossing. Not built in this release.
+     - a workload of 100 pixels or more at the shortest dwell with every
+       lane at the full rate (not yet written)
+   * - 23
+     - A late share that becomes a correction between the start of a
+       sweep and the start of its pixel record could leave the queue
+       ahead of that record, if the record waits for an empty queue.
+     - medium
+     - Open: the order of a correction made in the first cycles of a
+       sweep against its own record is not yet checked.
+     - a directed test that times a late event for lane 0 bin 0 into the
+       first cycles of a sweep (not yet written)
+   * - 24
+     - Line membership taken from the later sample of an event's pair
+       would admit an event stamped between the last sample of the
+       return travel and the start sample.
+     - low
+     - None needed: the start sample carries no in-line tag (a sample is
+       tagged when the line had started before its own crossings), so
+       such an event's pair is outside the line. The interface
+       specification (section 6.2) states membership by both samples of
+       the pair.
+     - ``test=lines`` (return travel), ``test=long_line``
+   * - 25
+     - The claim that an event that is not late is always placed fails
+       while its lane waits for a pending bank longer than its pair
+       stays in the history, and encoder intervals of 2^19 sys cycles or
+       more make stamps compare out of order.
+     - low
+     - The interface specification (sections 4.1 and 7.2) qualifies the
+       claim and bounds the encoder interval and ``ENC_LATENCY`` at
+       250,000 sys cycles; the design specification (section 6.4)
+       derives the bound.
+     - ``test=slow_events``, ``test=long_line``
+   * - 26
+     - The unit interfaces gave the held stamp as the lane's horizon,
+       which deadlocks when one sample crosses two or more centres.
+     - low
+     - The unit interfaces (section 5.4) give ``lane_held``, and a held
+       lane delays no sweep.
+     - ``test=double_cross``
+   * - 27
+     - A late event behind a held event can reach the accumulator after
+       its pixel has retired, and its share then counts in ``OUTSIDE``
+       rather than as a correction.
+     - low
+     - None needed: the share is counted, and it takes an event out of
+       order by at least a dwell. The argument of the interface
+       specification (section 6.4) speaks only of events that are not
+       late.
+     - reference-model comparison in ``test=late``
+   * - 28
+     - A lane can wait up to 3 cycles for the other lanes' turns at the
+       correction queue, so "never held by the queue" is not literal.
+     - low
+     - The design specification (sections 5.3 and 6.3) states the wait
+       for the other lanes' turns.
+     - ``test=retire`` (four lanes' corrections ready together)
+   * - 29
+     - The TAP may see the acknowledge between Capture-DR and Update-DR
+       of ``BIST_RUN``; the Update-DR then finds no pending request and
+       starts a second run, whose result ``done`` carries.
+     - low
+     - None needed: the pending test applies at the Update-DR edge, as
+       the interface specification (section 10) states, and a host polls
+       ``BIST_STATUS``.
+     - ``test=bist_handshake``
+   * - 30
+     - ``rst_n`` during a run leaves the request pending with ``done`` at
+       0, and only ``jtag_trst_n`` clears it; a host without TRST can't
+       recover by a TMS reset.
+     - low
+     - None: the chip has ``jtag_trst_n`` (interface specification,
+       section 10, gives the recovery).
+     - ``test=bist_handshake``

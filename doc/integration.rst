@@ -314,6 +314,9 @@ Item                                       Requirement
 ``spi_sclk`` high and low times            4 ``clk_sys`` cycles each, at least
                                            (6.25 MHz at most)
 ``spi_cs_n`` high between frames           4 ``clk_sys`` cycles, at least
+``spi_cs_n`` around a frame                falls at least one ``clk_sys`` cycle before
+                                           the first rising edge of ``spi_sclk`` and
+                                           rises at or after its last falling edge
 Frame                                      exactly 40 bits, with ``spi_cs_n`` raised
                                            after every frame
 ``spi_miso``                               bits 31:0 of a read in the last 32 bits of
@@ -335,7 +338,7 @@ never change during a map.
      - Purpose
    * - 1
      - read ``ID`` (0x00)
-     - 0x58524601 confirms the SPI link
+     - 0x58524603 confirms the SPI link
    * - 2
      - read ``STATUS`` (0x02) until ``zeroing`` (bit 3) is 0
      - the zero pass after reset or BIST has ended
@@ -354,12 +357,14 @@ never change during a map.
      - write ``CONTROL`` with ``run`` (bit 0)
      - the map starts at line 0 and waits for the stage (ARMED)
    * - 7
-     - write ``CONTROL`` with ``snapshot`` (bit 2), wait for
-       ``snapshot_busy`` (bit 5) to clear, read 0x10 to 0x1F
+     - write ``CONTROL`` with ``snapshot`` (bit 2), with ``run`` (bit 0)
+       kept at 1 while a map runs (0x5), wait for ``snapshot_busy``
+       (bit 5) to clear, read 0x10 to 0x1F
      - per-lane counters, at any time
    * - 8
      - read ``STATUS`` until ``done`` (bit 2) is 1, or write ``CONTROL``
-       with ``flush`` (bit 1) if the encoder stops at the end of the map
+       with ``flush`` (bit 1) if the encoder stops at the end of the map,
+       with ``run`` (bit 0) kept at 1 while the map runs (0x3)
      - the last pixels are retired and sent
 
 The reset value of ``SPAN`` (64 sys cycles) is too long for full-rate
@@ -517,7 +522,7 @@ of n bits takes n + 5.
    * - 2
      - IR scan 0001, DR scan of 32 bits
      - 47
-     - IDCODE 0x15846001, and the IR captures 0001
+     - IDCODE 0x35846001, and the IR captures 0001
    * - 3
      - IR scan 0010, DR scan of 1 bit with 1
      - 16
@@ -692,30 +697,47 @@ A spare flip-flop that a fix takes into use stays off the scan chains,
 and a fix that needs it must connect its clock to the leaf net of the
 tree that serves its neighbours.
 
-9.3 First metal revision drill
+9.3 Revisions
+-------------
+
+The version field of the IDCODE and the low byte of the SPI ``ID``
+register give the revision, as listed below.
+
+========  ============  ============  ==================================================
+Revision  IDCODE        SPI ``ID``    Dies
+========  ============  ============  ==================================================
+1         0x15846001    0x58524601    releases 1.1 to 2.0
+2         0x25846001    0x58524602    the first metal fix of section 9.4, a drill of
+                                      the procedure on the layout of release 2.0
+3         0x35846001    0x58524603    release 3.0, a new layout of every layer with the
+                                      lane, correction queue and BIST handshake mends
+========  ============  ============  ==================================================
+
+9.4 First metal revision drill
 ------------------------------
 
-The first fix, made as a drill of the procedure, sets the revision fields
-to 2: the version field of the IDCODE (0x25846001) and the low byte of
-the SPI ``ID`` register (0x58524602). The released chip reads 0x15846001
-and 0x58524601, and the interface specification gives those values.
+The first fix, made as a drill of the procedure on the layout of release
+2.0 (commit ``de9d30e``), set the revision fields to 2. Its patches
+(``eco/``), layout script (``flow/metal_eco.tcl``), patcher, make rules
+(``scripts/metal_fix.mk``, ``scripts/eco_checks.mk``) and sign-off
+configurations (``xrf_chip_eco``, ``xrf_chip_eco_125``) stay in the tree
+and run at that commit. They apply to revision 1 and are not part of the
+build of revision 3.
 
 The equivalence proof listed four changed register inputs: bits 28 and 29
 of the TAP's data shift register and bits 0 and 1 of the SPI read shift
 register. On the 2.0 layout four spares were used (three XOR gates and
 an inverter, 26 to 167 um from their registers; release 1.3 used six).
 No cell was added, removed, moved or resized, and the
-base layers of its GDS equal the released chip's. The fix is rebuilt on
-every release's layout and judged at both rates with ``frozen`` judged
-(``xrf_chip_eco`` with the chip's limits, ``xrf_chip_eco_125`` with the
-grade's). In release run r19 the XOR of its non-metal layers against the
-chip's GDS found no difference, and the TAP test of the patched bench on
-its final netlist read the IDCODE 0x25846001 and passed the BIST, while on
-the released netlist it fails on the IDCODE. Its two sign-off runs were
-cut short by a memory shortage in r19 and were repeated on the same
-build: ``SIGNOFF PASS xrf_chip_eco`` (31 checks, 0 cells added, removed,
-moved or resized, 17 nets rerouted), and at 8 ns every check passed but
-the record, which lacked the retire-time figure recorded since.
+base layers of its GDS equal the released chip's. In release run r19 the
+XOR of its non-metal layers against the chip's GDS found no difference,
+and the TAP test of the patched bench on its final netlist read the IDCODE
+0x25846001 and passed the BIST, while on the released netlist it fails on
+the IDCODE. Its two sign-off runs were cut short by a memory shortage in
+r19 and were repeated on the same build: ``SIGNOFF PASS xrf_chip_eco`` (31
+checks, 0 cells added, removed, moved or resized, 17 nets rerouted), and
+at 8 ns every check passed but the record, which lacked the retire-time
+figure recorded since.
 
 10 Deviations and open items
 ============================

@@ -83,13 +83,17 @@ The reset lengths and their effects are listed below.
 ================  ================================  ===============================================
 Reset             Minimum low time                  Effect
 ================  ================================  ===============================================
-``rst_n``         4 sys cycles (80 ns), with both   every register of the core and sys domains,
-                  ``clk_core`` and ``clk_sys``      the configuration (to its reset values), the
-                  running                           counters, the timestamp counter, the BIST
-                                                    result. The TAP keeps its state.
+``rst_n``         4 sys cycles (80 ns), with both   every register of the core and sys domains but
+                  ``clk_core`` and ``clk_sys``      the BIST result: the configuration (to its
+                  running                           reset values), the counters, the timestamp
+                                                    counter, a BIST run in progress (it ends
+                                                    without a result) and the BIST acknowledge.
+                                                    The TAP and the BIST result keep their values
+                                                    (section 10).
 ``jtag_trst_n``   1 TCK period (50 ns); TCK may     TAP controller to Test-Logic-Reset, IR to
                   be stopped                        IDCODE, the BIST request to 0, the TAP's copy
-                                                    of the BIST result to 0.
+                                                    of the BIST result to 0. A BIST run in
+                                                    progress is withdrawn (section 10).
 ================  ================================  ===============================================
 
 Transfers at each port after each reset are given below, to the edge.
@@ -229,7 +233,8 @@ section 3.1, the TCK reset synchronizer releases at edge 2. The TAP stays
 in Test-Logic-Reset at edges 1 and 2 whatever ``jtag_tms`` is, and takes
 ``jtag_tms`` first at edge 3. A TMS sequence that starts at edge 3 is
 therefore followed from Test-Logic-Reset. ``jtag_trst_n`` has no effect
-on the lanes, the encoder port or the SPI target.
+on the lanes, the encoder port or the SPI target, except that a BIST run
+that it withdraws ends early (section 10).
 
 4 Event and encoder input
 =========================
@@ -254,7 +259,10 @@ Framing is by the valid signal alone:
   drops it and counts nothing).
 
 The shortest spacing of event words is 4 sys cycles (80 ns, 8 core
-cycles). Encoder words must be at least 16 sys cycles apart.
+cycles). Encoder words must be at least 16 sys cycles apart and, while a
+map runs, at most 250,000 sys cycles (5 ms) apart, with ``ENC_LATENCY`` at
+most 250,000, so that every stamp that the chip compares lies within
+2^19 sys cycles of the other (section 1).
 
 4.2 Acceptance
 --------------
@@ -314,8 +322,8 @@ an event lies between is active: while ``k <= u < k+1``, pixels ``k`` and
 6.2 Line states
 ---------------
 
-Scanning starts when ``CONTROL.run`` is set and stops when it is cleared
-or the map is done. The line state machine has four states:
+Scanning starts when ``CONTROL.run`` is set (section 9.3) and stops when
+it is cleared or the map is done. The line state machine has four states:
 
 ==========  ====================================================================
 State       Meaning
@@ -331,9 +339,10 @@ LINE        The line runs (6.3). It ends at the crossing of centre
             ``PIXELS`` (the stage past the last pixel's far edge), or when
             ``CONTROL.flush`` is written.
 RETIRE      The line's last pixels retire. Events stamped at or after the
-            sample that ended the line are dropped and counted; earlier
-            ones are handled as in 6.3. Then ARMED for the next line, or
-            IDLE after the last line (``STATUS.done`` is set).
+            sample that ended the line are dropped and counted (below). The
+            time at which such a drop is counted is free. Earlier events are
+            handled as in 6.3. Then ARMED for the next line, or IDLE after
+            the last line (``STATUS.done``, section 9.2).
 ==========  ====================================================================
 
 At the start of a line, pixel 0 gets a bank. Pixel 1 gets its bank at the
@@ -341,10 +350,14 @@ crossing of centre 0.
 
 The events of a line are those stamped at or after the sample that started
 it and before the sample that ended it (the crossing of centre ``PIXELS``,
-or the newest sample when ``CONTROL.flush`` is written). Every share of any
-other event is dropped and counted in ``OUTSIDE``, even where a pixel of the
-line still owns a bank, so events of the stage's return travel never reach
-a spectrum.
+or the newest sample when ``CONTROL.flush`` is written), at any length of
+the line. Membership follows from the event's bracketing pair (7.2), not
+from a comparison of stamps: an event belongs to the line when the earlier
+sample of its pair is the start sample or a later one and the later sample
+is the end sample or an earlier one. Every share of any other event is
+dropped and counted in ``OUTSIDE``, even where a pixel of the line still
+owns a bank, so events of the stage's return travel and late events of the
+previous line never reach a spectrum.
 
 6.3 Crossings and banks
 -----------------------
@@ -383,7 +396,11 @@ An event share for pixel ``q`` is:
 A retiring pixel is swept once the pixel before it has been swept, the
 correction queue is empty, and every lane's release horizon (7.1) has
 passed the crossing time (the stamp of the sample that crossed the centre
-after the pixel, ``c+1`` for pixel ``c``). At the end of a line the
+after the pixel, ``c+1`` for pixel ``c``). A lane that holds an event for a
+pending bank (6.3) counts as past every crossing: the held share is for a
+pixel at least three above the pixel swept next, so the held event lies at
+least two pixels above it, and the events behind it that are not late lie
+no lower, because ``u`` increases along a line (6.1). At the end of a line the
 remaining pixels retire in order; after ``CONTROL.flush`` they retire
 without waiting for the horizons. Encoder samples arrive at a fixed rate
 during a scan, so the horizons pass the last crossing on their own; if the
@@ -404,10 +421,13 @@ when:
 * the newest encoder stamp ``t_n`` is later than the oldest event by
   ``SPAN`` or more: ``(t_n - t) mod 2^20`` lies in ``SPAN`` to
   2^19 - 1;
+* two encoder samples later than the oldest event have reached the lane
+  (the second-newest stamp is later than it);
 * the line ends, or ``CONTROL.flush`` is written (every event is released).
 
-Events of one lane that arrive out of order by less than ``SPAN`` are
-thereby processed in timestamp order, with one exception. When the window
+Events of one lane that arrive out of order by less than ``SPAN`` and
+less than one encoder interval are thereby processed in timestamp order,
+with one exception. When the window
 is full, the oldest held event leaves in the cycle in which the new event
 is placed, even when the new event is older than every held one, and the
 new event then leaves after it. An event that arrives after a younger one
@@ -421,8 +441,13 @@ to its banks.
 An event with stamp ``t`` and energy ``E`` waits until an encoder sample
 later than ``t`` exists. Its bracketing samples ``j-1`` and ``j`` are the
 pair with ``t_{j-1} <= t < t_j`` among the last 4 samples. If ``t`` is
-before the oldest of those samples, the event is dropped and counted in
-``OLD``. Otherwise::
+before the oldest of those samples when the lane interpolates the event,
+the event is dropped and counted in ``OLD``. An event leaves the window at
+the latest when the second sample later than it reaches the lane (7.1),
+and a lane interpolates one event every 5 core cycles, so an event whose
+pair is among the last 4 samples when its last byte is captured is never
+``OLD``, unless the lane waits for a pending bank (6.3) long enough for the
+pair to leave. Otherwise::
 
     a  = (t - t_{j-1}) mod 2^20
     w  = (a * R_j) >> 8, limited to 65,535          (Q0.16)
@@ -441,8 +466,9 @@ adds only the share of the pixel inside it (the other share is counted in
 ``OUTSIDE``). Every event whose two pixels both have banks adds exactly
 256 units. Bank words wrap at 2^32.
 
-A lane accepts one event per core cycle. Two updates of one bin in
-consecutive cycles are both counted.
+A lane interpolates one event every 5 core cycles, and its accumulator
+takes one per cycle. Two updates of one bin in consecutive cycles are both
+counted.
 
 8 Output stream
 ===============
@@ -478,14 +504,16 @@ Bits     Header word
 
 A correction record is two words, sent after the pixel record of the
 pixel it corrects and never inside another record. Corrections wait in a
-queue of 16 entries; a full queue holds the lane that produces the next
-one. A pixel record starts only when the queue is empty.
+queue of 32 entries. A correction that finds the queue full (32 entries at
+the start of the cycle in which it is taken) is dropped and its share
+counted in ``OUTSIDE``, so a lane is never held by the queue. A pixel
+record starts only when the queue is empty.
 
-The queue takes at most one correction a cycle, and the correction records
-leave in the order in which their corrections entered it. When more than
-one lane has a correction ready, the queue takes the first of them in the
-order 0, 1, 2, 3, 0, counting from the lane after the one it took last
-(from lane 0 after a reset).
+The queue takes at most one correction a cycle, dropped or not, and the
+correction records leave in the order in which their corrections entered
+it. When more than one lane has a correction ready, the queue takes the
+first of them in the order 0, 1, 2, 3, 0, counting from the lane after the
+one it took last (from lane 0 after a reset).
 
 =======  =========================================================
 Bits     Correction word 0
@@ -515,8 +543,9 @@ The port is an SPI target in mode 0 (data sampled on the rising edge of
 ``spi_sclk``, changed after the falling edge), oversampled by
 ``clk_sys``. ``spi_sclk`` must stay high and low for at least 4 sys
 cycles each (6.25 MHz at most), and ``spi_cs_n`` must stay high for at
-least 4 sys cycles between frames. A frame is 40 bits, most significant
-first:
+least 4 sys cycles between frames. ``spi_cs_n`` falls at least one sys
+cycle before the first rising edge of ``spi_sclk`` and rises at or after
+its last falling edge. A frame is 40 bits, most significant first:
 
 =======  ================================================
 Bits     Frame
@@ -530,9 +559,9 @@ In a read, ``spi_miso`` carries bits 31:0 of the register during the last
 32 bits of the frame. The register is sampled after the rising ``spi_sclk``
 edge that delivers bit 32, and bit 31 is driven before the next rising
 edge. ``spi_miso`` is 0 at every other time. A frame with fewer or more
-than 40 bits is ignored. A write takes effect 4 sys cycles after the
-rising edge that delivers bit 0, in the sys domain; configuration reaches
-the core as section 9.3 says.
+than 40 bits is ignored. A write takes effect at the ``clk_sys`` edge
+after the one that captures ``spi_cs_n`` high at the end of a 40-bit
+frame. Configuration reaches the core as section 9.3 says.
 
 9.2 Registers
 -------------
@@ -543,11 +572,14 @@ stated.
 =======  ==============  ====  ==================================================
 Address  Name            Type  Fields
 =======  ==============  ====  ==================================================
-0x00     ID              RO    0x58524601
+0x00     ID              RO    0x58524603
 0x01     CONTROL         RW    0 ``run``; 1 ``flush`` (write 1, reads 0);
                                2 ``snapshot`` (write 1, reads 0);
                                3 ``clear_counters`` (write 1, reads 0)
-0x02     STATUS          RO    0 ``config_busy``; 1 ``line``; 2 ``done``;
+0x02     STATUS          RO    0 ``config_busy``; 1 ``line`` (the line state
+                               is LINE); 2 ``done`` (set when the last line of
+                               a map has retired, cleared when a map starts;
+                               not set when ``run`` is cleared);
                                3 ``zeroing``; 4 ``bist``; 5 ``snapshot_busy``;
                                11:8 ``overflow`` (per lane, sticky until
                                ``clear_counters``); 12 ``enc_gap`` (sticky)
@@ -584,8 +616,10 @@ copy only while the line state is IDLE; a copy requested while a map
 runs waits, with ``config_busy`` high, until the scan stops. So geometry,
 span and latency never change during a map. ``CONTROL`` acts at once:
 ``run`` and ``flush`` reach the core through synchronizers within 4 core
-cycles. Setting ``run`` starts a new map at line 0 (ARMED); clearing it
-ends the current line as a flush does and then stops (IDLE).
+cycles. Setting ``run`` after it has been 0 starts a new map at line 0
+(ARMED); writing 1 while it is 1 starts nothing, so after
+``STATUS.done`` the host writes 0 first. Clearing ``run`` ends the
+current line as a flush does and then stops (IDLE).
 
 10 TAP
 ======
@@ -604,7 +638,7 @@ The instructions are listed below (IR 4 bits, captures ``0001``).
 =======  ============  ======  ====================================================
 Code     Instruction   Length  Data register
 =======  ============  ======  ====================================================
-0001     IDCODE        32      0x15846001 (version 1, part 0x5846, maker field 0
+0001     IDCODE        32      0x35846001 (version 3, part 0x5846, maker field 0
                                until the customer's code is assigned, bit 0 = 1);
                                the IR after reset
 0010     BIST_RUN      1       Update-DR with 1 requests a BIST run and clears the
@@ -618,17 +652,40 @@ others   BYPASS        1       bypass
 =======  ============  ======  ====================================================
 
 A BIST run uses a four-phase handshake. Update-DR of BIST_RUN with 1 sets
-the request and clears ``done``; the core acts on a request only when it
+the request and clears ``done``. The core acts on a request only when it
 has seen it low since its own reset. If the line state is IDLE it runs the
 March C- test on all twelve banks in parallel, then zeroes them, and
 acknowledges with the result; otherwise it acknowledges at once with
-``refused`` set and leaves the banks untouched. The acknowledge clears the
-request, the TAP copies the result and sets ``done``, and the core drops
-its acknowledge when it sees the request low. ``jtag_trst_n`` clears the
-request and the TAP's copy; a core reset during a run ends the run, and
-the core then waits for the request to be seen low. From the Update-DR of
-BIST_RUN to ``done``, a run takes at most 30,000 core cycles plus 8 TCK
-periods.
+``refused`` set and leaves the banks untouched. Events already accepted
+when a run starts are dropped, each counted in ``OLD`` or its shares in
+``OUTSIDE``. Section 3.3 gives the refusal of new event words. The TAP
+takes a result only at a high acknowledge that follows a low one seen
+after the request was set: it copies the result, clears the request and
+sets ``done``, and the core drops its acknowledge when it sees the request
+low. From the Update-DR of BIST_RUN to ``done``, a run takes at most
+30,000 core cycles plus 8 TCK periods.
+
+An Update-DR of BIST_RUN with 1 while a request is pending (BIST_RUN
+captures 1) changes nothing: the run or refusal in progress answers it,
+and ``done`` then carries that result.
+
+``jtag_trst_n`` clears the request, ``done`` and the TAP's copy of the
+result. A run whose request falls in this way is withdrawn: the core stops
+the March test, zeroes the banks and returns to IDLE without an
+acknowledge. ``STATUS.bist`` falls and ``STATUS.zeroing`` is set, and the
+lanes' refusal ends at most 1,040 core cycles after ``jtag_trst_n`` falls.
+An acknowledge that is already high falls when the core sees the request
+low. A request made after ``jtag_trst_n`` is answered by a run or refusal
+of its own, within the bound above.
+
+``rst_n`` alone leaves the TAP and the BIST result as they are, and a run
+in progress ends without a result (section 3). A request that stays high
+through ``rst_n`` completes, with the result of its own run or refusal,
+only if the TAP had already seen its acknowledge; otherwise ``done`` stays
+0 until the host clears the request with ``jtag_trst_n``. A request set
+after ``rst_n`` is served once the zero pass ends, when ``clk_core`` edge 3
+after the release (section 3.1) comes 1 ns or more before the TCK edge
+that sets it.
 
 The March C- test writes and reads each word with two backgrounds: solid
 (all zeros, then all ones) and checkerboard (0x55555555 at even addresses

@@ -40,17 +40,22 @@ between them.
   so a word that finds the FIFO full is dropped and counted.
 * The reorder window (``xrf_reorder``) holds up to 4 events in timestamp
   order. It releases the oldest when it is full, when the newest encoder
-  stamp is later than that event by ``SPAN``, or on a flush. It reports the
-  lane's release horizon. The depth is a parameter that the architecture
+  stamp is later than that event by ``SPAN``, when the second-newest stamp
+  of the interpolator's history is later than it, or on a flush. The third
+  rule keeps an event's pair in the history whatever ``SPAN`` is. It
+  reports the lane's release horizon. The depth is a parameter that the architecture
   allows from 4 to 16. It is set to 4, the value nearest the size estimate
   of 31,000 instances, after the first synthesis gave 89,096 cells at a
   depth of 8.
 * The interpolator (``xrf_interpolator``) keeps the last 4 encoder samples,
   finds the pair that brackets each event and computes the pixel index,
   the 8-bit fraction and the bin. It holds an event until a later sample
-  exists.
+  exists. Each sample carries a line tag and the line parity from the
+  rotation controller, and the event takes those of its pair's later
+  sample.
 * The accumulator (``xrf_accumulator``) splits each event into its two
-  shares, looks up the bank of each pixel in the bank table, and passes
+  shares, drops both shares of an event whose tag lies outside the running
+  line, looks up the bank of each pixel in the bank table, and passes
   each share to one of three bank slices (``xrf_bank_slice``). A slice
   sits under the pins of its SRAM and performs the read, add and write of
   its bank, the sweep reads and the BIST compare.
@@ -62,7 +67,13 @@ The rotation controller (``xrf_rotation``) runs the line states, detects
 the crossing of each pixel centre from the encoder samples, keeps the bank
 table and drives the sweeps. A retiring pixel is swept once every lane's
 release horizon has passed its crossing time, so that every event stamped
-before the crossing has reached the banks first. The sweep reads lane 0's
+before the crossing has reached the banks first. A lane that holds an
+event for a pending bank delays no sweep, because that event and every
+event behind it that is not late lie at least two pixels above the pixel
+swept next (interface specification, section 6.4). The controller tags
+each sample with the line it belongs to and toggles a line parity at each
+line start, so that line membership needs no comparison of stamps. The
+sweep reads lane 0's
 bank from bin 0 to bin 1,023 and then lanes 1, 2 and 3, one word every
 second cycle, and writes each word back as zero.
 
@@ -286,19 +297,31 @@ reset is active and the others are not.
   pointer at its reset value, so the FIFO reads as empty until both sides
   run.
 * ``jtag_trst_n`` alone clears the TAP, the BIST request and the TAP's copy
-  of the result. A BIST run already in progress finishes in the core, which
-  then raises its acknowledge, sees the request low and drops the
-  acknowledge. The TAP takes a result only while its request is high, so
-  this late acknowledge leaves ``done`` at 0.
+  of the result. The core takes a request that falls during a run as
+  withdrawn: it leaves the March test at once, runs the zero pass and
+  returns to IDLE with the acknowledge low and no result. An acknowledge
+  that is already high falls when the core sees the request low.
 * ``rst_n`` alone leaves the TAP as it is. A BIST run in progress ends
-  without a result, the banks are zeroed again, and the core waits for the
-  request to be seen low before it accepts another. A request that stays
-  high from before the reset is therefore never served, and the host
-  clears it with ``jtag_trst_n``.
+  without a result, the banks are zeroed again, and the acknowledge falls.
+  The result registers (``bist_pass``, ``bist_refused``) are loaded only at
+  the edge that raises the acknowledge and are reset only in test mode,
+  through a test multiplexer, so that the scan chains hold zeros after
+  reset. A copy that the TAP takes once its synchronizer has seen the
+  acknowledge is therefore the result of that run, even when ``rst_n`` has
+  cleared the acknowledge since.
+* The request synchronizer resets high, and the core waits for the request
+  to be seen low, in any state, before it accepts another. A request that
+  stays high from before the reset is never served, and the host clears
+  it with ``jtag_trst_n``. A request raised after the core has left reset,
+  during the zero pass included, is served when the zero pass ends.
 
 The TAP ends a run only at a high acknowledge that follows a low one seen
 after the request was set, so a second run cannot take the result of the
-first.
+first. An Update-DR of ``BIST_RUN`` while the request is pending leaves
+that state unchanged, so a second request can neither stop the handshake
+nor start a run of its own. Between two requests the request stays low for
+at least one TCK period (50 ns), which the core's synchronizer always sees
+at both core rates.
 
 3.3 Resets in test mode
 -----------------------
@@ -405,8 +428,9 @@ Edge  Stage            Work
 ====  ===============  ====================================================================
 
 A sweep read takes the address stage of its slice for one cycle, which can
-delay an update once. An event that is not held for a pending bank or a
-full correction queue therefore reaches its bank's write within 6 cycles
+delay an update once. An event that is not held for a pending bank, or
+for the other lanes' turns at the correction queue, therefore reaches its
+bank's write within 6 cycles
 of leaving the interpolator. The two shares of an event go to different
 banks and proceed side by side.
 
@@ -574,8 +598,9 @@ wait is derived as follows, for an encoder interval ``I``, a path latency
 from that arrival to the start of the sweep that it releases.
 
 * Pixel k starts to retire at the crossing of centre k+1, at time X.
-* Its sweep starts when every lane's horizon passes X, which needs a
-  sample stamped at X + ``SPAN`` or later. That sample is stamped at most
+* Its sweep starts when every lane's horizon passes X (or the lane holds
+  an event for a pending bank), which needs a sample stamped at
+  X + ``SPAN`` or later. That sample is stamped at most
   X + ``SPAN`` + ``I`` and reaches the lanes ``L`` later, so the sweep
   starts by X + ``SPAN`` + ``I`` + ``L`` + ``P``.
 * The sweep takes S = 8,194 cycles. Bank k mod 3 is free by
@@ -599,7 +624,12 @@ when ``SPAN`` + ``P`` exceeds 60 ns. At dwells longer than S + ``SPAN`` +
 ``L`` is ``ENC_LATENCY`` plus the chip's encoder path, budgeted at
 35 core cycles (350 ns). This is about 5 cycles for the FIFO crossing,
 3 for the scaling product, 25 for the reciprocal and 2 for the crossings.
-``P`` is a few core cycles of horizon and sweep start. With an encoder
+``P`` is 10 core cycles (100 ns) of horizon and sweep start, from the
+sample's arrival at the lanes to the first sweep read. Measured at the
+pins, the time from the ``clk_sys`` edge that completes the sample stamped
+``SPAN`` or more after a crossing to the first half-word of that pixel's
+record is 50 to 51 core cycles at both rates, when no earlier record or
+correction delays it. With an encoder
 whose own latency and transfer take 4 sys cycles (80 ns), ``L`` is 430 ns
 and the longest interval at long dwells is 530 ns (26 sys cycles). The reset value of
 ``SPAN`` (64 sys cycles, 1,280 ns) fills the whole buffer alone, so the
@@ -613,15 +643,42 @@ encoder that falls behind.
 
 A correction record is two words, 4 cycles on the bus. With 6 spare cycles
 a pixel at the shortest dwell, one correction record a pixel is sustained.
-Bursts wait in the queue of 16 entries. Each record that waits delays the
-next pixel record by 4 cycles, and a full queue of 64 cycles is worked off
-at 6 cycles a pixel, in 11 pixels, when no further corrections arrive. While the queue is
-full, the lane that produces the next correction is held, and its FIFO and
-window absorb its traffic as in section 6.2. A delayed record also delays
-the release of the bank it sweeps, which lengthens the bank wait of
-section 6.2 by the same amount. Corrections only come from events that
-arrive later than ``SPAN`` behind the encoder, so in normal operation there
-are none.
+Bursts wait in the queue of 32 entries. The queue drains only between
+pixel records, and a record takes 8,194 cycles, so a lane that waited for
+a full queue would wait that long while its sample history moved on and
+the events behind it became ``OLD``. A correction that finds the queue
+full is therefore dropped and counted in ``OUTSIDE``, and no lane waits for
+the queue beyond the other lanes' turns. The 32 entries take a burst of 32
+late shares in one record. Each record that
+waits delays the next pixel record by 4 cycles, and a full queue of 128
+cycles is worked off at 6 cycles a pixel, in 22 pixels, when no further
+corrections arrive. A delayed record also delays the release of the bank
+it sweeps, which lengthens the bank wait of section 6.2 by the same
+amount, up to 1.28 us at 10 ns after a full queue, more than the 960 ns
+that a lane's FIFO and window hold at the full input rate; a FIFO that
+overflows then counts in ``OVERFLOW``. Corrections only come from events
+that arrive later than ``SPAN`` behind the encoder, so in normal operation
+there are none.
+
+6.4 Range of stamps
+-------------------
+
+Stamps are 20 bits and compare in order only within 2^19 sys cycles
+(interface specification, section 1). Line membership uses the sample
+tags, so a line may last any time. The comparisons that remain are
+bounded by the encoder interval ``I`` and ``ENC_LATENCY``:
+
+* an event waits for its later sample at most ``I`` + ``ENC_LATENCY`` + 18
+  sys cycles after its stamp;
+* a lane's horizon can lie up to 2 x ``I`` + 8,200 sys cycles past the
+  crossing time that a sweep compares it with;
+* the history of 4 samples spans 3 x ``I``, which the unsigned ages of the
+  bracket search hold below 2^20.
+
+With ``I`` and ``ENC_LATENCY`` at most 250,000 sys cycles (5 ms), the
+first two are at most 500,018 and 508,200, both below 2^19 = 524,288, and
+the third is 750,000, below 2^20. The interface specification (section
+4.1) gives these limits.
 
 7 Floorplan
 ===========
@@ -903,8 +960,9 @@ core to sys       status flags                            level through ``xrf_sy
 core to sys       core counters                           snapshot handshake, data qualified
 core to sys       ``refuse``                              level through ``xrf_sync``
 tck to core       BIST request                            four-phase level handshake through ``xrf_sync``
-core to tck       BIST acknowledge and result             acknowledge through ``xrf_sync``, result stable
-                                                          while the acknowledge is high
+core to tck       BIST acknowledge and result             acknowledge through ``xrf_sync``, result loaded
+                                                          with the acknowledge and held, reset only in
+                                                          test mode
 pads to domains   ``rst_n``, ``jtag_trst_n``              ``xrf_reset_sync`` in each domain, bypassed in
                                                           test mode
 ================  ======================================  =================================================
@@ -1112,13 +1170,16 @@ reset exceptions, for a difference of 36. Those four exceptions are gone:
 The figures of sections 1 to 10 were read from the kit's Liberty and LEF
 views or computed from the interface specification, as each section
 shows, and no timing analysis, power analysis or simulation was run for
-them. The clock tree figures of section 2.4 and the exception counts of
+them, apart from the figures of section 6.2 named below. The clock tree
+figures of section 2.4 and the exception counts of
 section 11 were measured on the final layout of the run that each names.
 The budgets of section 5 are checked by sign-off timing on the
 routed design in every mode at the slow and fast corners, and the power
 estimate of section 8.2 is replaced by the analysis of the routed design.
 The encoder path latency of section 6.2 is a budget that the RTL must meet
-and the testbench measures.
+and the testbench measures. The delay ``P`` of that section is counted
+from the registers of the RTL, and the time from a sample to its pixel
+record was measured at the pins.
 
 13 Speed grade
 ==============
@@ -1206,10 +1267,10 @@ skew (section 5.7)
 ========================================  ==================  ==================
 
 At the full input rate a lane still takes every event that its bus
-delivers, since one event per 10 core cycles is slower than the one per
-cycle that the accumulator takes. The queue of correction records keeps
-its 16 entries and 6 spare cycles a pixel. Its work-off time shrinks with
-the period.
+delivers, since one event per 10 core cycles is slower than the lane's
+rate of one every 5 core cycles (interface specification, section 7.3).
+The queue of correction records keeps its 32 entries and 6 spare cycles a
+pixel. Its work-off time shrinks with the period.
 
 13.4 Clock tree targets
 -----------------------

@@ -116,7 +116,8 @@ Signal               Width   Meaning
 ===================  ======  ===========================================
 
 ``smp_valid``, ``smp_t``, ``smp_u``, ``smp_du``, ``smp_r`` and
-``smp_first`` to the lanes carry the same meaning. ``xrf_rotation`` also
+``smp_first`` to the lanes carry the same meaning, with ``smp_in_line``
+and ``smp_parity`` added (section 5.3). ``xrf_rotation`` also
 sends ``lane_flush`` (one-cycle pulse: release every event of every window,
 at line end and on ``ctl_flush``).
 
@@ -136,6 +137,7 @@ or testing; synchronized inside). It writes complete words into an
 ---------------------------
 
 ``xrf_reorder`` takes ``ev_*``, ``smp_valid``/``smp_t`` (newest stamp),
+``prior_valid``/``prior_t`` (the interpolator's second-newest sample),
 ``cfg_span`` and ``lane_flush``, and releases ``rel_valid``,
 ``rel_ready``, ``rel_t[19:0]``, ``rel_energy[11:0]`` in timestamp order.
 It outputs ``win_horizon[19:0]`` and ``win_horizon_valid``: the oldest of
@@ -147,9 +149,12 @@ its held stamps and ``newest - SPAN``.
 ``xrf_interpolator`` keeps the last 4 samples (``smp_*``), holds an event
 until a later sample exists, drops an event older than its history
 (``old_drop`` one-cycle pulse), and delivers ``ip_valid``, ``ip_ready``,
-``ip_p[15:0]`` (signed), ``ip_f[7:0]``, ``ip_bin[9:0]``, ``ip_t[19:0]``.
-It also outputs ``ip_busy`` and ``ip_oldest_t[19:0]`` (the oldest stamp in
-its pipeline).
+``ip_p[15:0]`` (signed), ``ip_f[7:0]``, ``ip_bin[9:0]``, ``ip_t[19:0]``,
+and ``ip_in_line``, ``ip_parity`` (the tags of the pair's later sample).
+Each sample arrives with ``smp_in_line`` (the line had started and had
+neither ended nor been cut before the sample's own crossings) and
+``smp_parity``. It also outputs ``ip_busy``, ``ip_oldest_t[19:0]`` (the
+oldest stamp in its pipeline) and ``prior_valid``/``prior_t``.
 
 5.4 Accumulator, bank table and sweep
 -------------------------------------
@@ -165,9 +170,9 @@ Signal                Width   Meaning
 ``bank_next[b]``      16      the waiting pixel
 ====================  ======  ===================================================
 
-With the table come ``line_gate``, ``line_closed``, ``line_open_t`` and
-``line_close_t``: the stamps of the samples that started and ended the
-line. The accumulator drops every share of an event outside them.
+With the table comes ``line_parity``, which toggles at each line start.
+The accumulator drops every share of an event whose ``ip_in_line`` is 0 or
+whose ``ip_parity`` differs from it.
 
 The table has three entries, and ``xrf_rotation`` indexes it with
 two-bit registers (the bank being assigned, the bank retired next, and
@@ -191,8 +196,10 @@ lane). Each slice decides at its issue stage whether a share's bin has
 already been swept (``bin < next bin to sweep`` once its sweep has begun);
 such a share becomes a correction request.
 
-Each lane outputs ``corr_valid``, ``corr_ready``, ``corr_bin[9:0]``,
-``corr_pixel[15:0]``, ``corr_weight[8:0]`` to ``xrf_output``, and the
+Each lane outputs ``corr_valid``, ``corr_bin[9:0]``,
+``corr_pixel[15:0]``, ``corr_weight[8:0]`` to ``xrf_output`` and takes
+``corr_ready`` and ``corr_drop`` (taken and dropped, because the queue was
+full) from it, and the
 counters ``cnt_old``, ``cnt_outside``, ``cnt_corrected`` (16 bits each,
 saturating, cleared by ``ctl_clear``).
 
@@ -200,12 +207,10 @@ Each lane outputs ``lane_horizon[19:0]``: the oldest of ``win_horizon``,
 the interpolator's ``ip_oldest_t`` (while ``ip_busy``) and the stamp of the
 oldest event still inside the accumulator before its bank write is issued.
 A sweep waits until every lane's ``lane_horizon`` is at or after the
-crossing time (modular). While the accumulator holds an event for a
-pending bank, ``lane_horizon`` is that event's stamp instead. The held
-event lies after the crossing whose sweep frees the bank, and anything
-behind it is late, so without this rule a late event could keep the
-horizon before that crossing and stall the lane and the sweep for good
-(the protocol model shows this deadlock).
+crossing time (modular), or the lane's ``lane_held`` is high. ``lane_held``
+is registered in step with ``lane_horizon`` and is high while the
+accumulator holds an event for a pending bank. Such a lane delays no
+sweep (interface specification, section 6.4).
 
 6 Output
 ========
@@ -213,7 +218,10 @@ horizon before that crossing and stall the lane and the sweep for good
 ``xrf_rotation`` writes the header word of each pixel record into
 ``xrf_output`` (``hdr_valid``, ``hdr_word[31:0]``) and then issues the
 sweep; ``xrf_output`` starts the record only when its word buffer holds
-enough words for the record to leave without a gap. ``xrf_output`` outputs
+enough words for the record to leave without a gap. It holds the
+correction queue of 32 entries, grants one lane's correction a cycle in
+round-robin order, and raises that lane's ``corr_drop`` with its
+``corr_ready`` when the queue is full. ``xrf_output`` outputs
 ``corr_empty`` (queue empty, nothing being sent), ``rec_busy`` (a pixel
 record is being sent) and takes ``cur_line[13:0]`` from ``xrf_rotation``
 for the correction records. It owns the registers that drive the output
@@ -256,5 +264,6 @@ each change of ``bist_en``.
 
 ``xrf_bist`` takes ``bist_req`` (TCK domain level, synchronized inside),
 ``scan_idle``, and outputs ``bist_ack`` (core level), ``bist_pass[11:0]``
-and ``bist_refused`` (stable while ``bist_ack`` is high), ``zeroing``,
+and ``bist_refused`` (loaded with ``bist_ack`` and held; reset only in
+test mode), ``zeroing``,
 ``bist_active`` and ``refuse`` (their OR, to the lanes).
