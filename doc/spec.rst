@@ -70,7 +70,12 @@ release horizon has passed its crossing time, so that every event stamped
 before the crossing has reached the banks first. A lane that holds an
 event for a pending bank delays no sweep, because that event and every
 event behind it that is not late lie at least two pixels above the pixel
-swept next (interface specification, section 6.4). The controller tags
+swept next (interface specification, section 6.4). The protocol model of
+the accumulation checks, for a line of 4 pixels in which one encoder
+sample may cross two or three centres, that sweeps which pass over a held
+lane lose and double-count no unit, and that a correction dropped at a
+full queue is counted; with the held event's stamp taken as the lane's
+horizon it finds the deadlock. The controller tags
 each sample with the line it belongs to and toggles a line parity at each
 line start, so that line membership needs no comparison of stamps. The
 sweep reads lane 0's

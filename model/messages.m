@@ -2,24 +2,33 @@
 -- messages.m  Lane, rotation and output accumulation protocol
 -- ---------------------------------------------------------------------------
 
--- Time is kept in segments. Segment s is the stage between centres s and
--- s+1, so an event of segment s has pixels s and s+1, and the crossing of
--- centre c is the first moment of segment c.
+-- Time is kept in encoder samples. One sample crosses one or more centres,
+-- and cross[c] is the sample that crossed centre c. An event of interval t
+-- is stamped at or after sample t and before sample t+1. Segment s is the
+-- stage between centres s and s+1, so an event of segment s has pixels s
+-- and s+1. Its segment lies between those of samples t and t+1, and events
+-- are ordered by interval and then by segment.
 
 const
   LANES         : 2;
-  BINS          : 2;
+  BINS          : 1;
   PIXELS        : 4;
   INFLIGHT      : 2;
   EVENTS        : 2;
   QDEPTH        : 1;
   HISTORY       : 1;
+  JUMP          : 2;
   CMAX          : 8;
 
   -- The lane horizon takes every event still in the lane, late or not, as
-  -- the lane horizon of the unit interfaces (5.4) does. Turn on to show the
-  -- deadlock against a pending bank.
+  -- the lane horizon of the unit interfaces (5.4) does. The deadlock that
+  -- this once caused needs a held lane, which no longer delays a sweep.
   HORIZON_HOLDS_LATE : false;
+
+  -- A lane held for a pending bank reports the held event's stamp as its
+  -- horizon and so delays every sweep. Turn on to show the deadlock when
+  -- one sample crosses two centres.
+  HELD_STAMP_HORIZON : false;
 
   -- A crossing that finds its bank already promised to a waiting pixel is
   -- held back. Turn off to report that case as an error instead.
@@ -30,6 +39,8 @@ type
   bin_t   : 0..BINS-1;
   bank_t  : 0..2;
   seg_t   : -1..PIXELS;
+  stamp_t : -1..PIXELS;
+  centre_t: 0..PIXELS;
   pix_t   : -1..PIXELS+1;
   map_t   : 0..PIXELS-1;
   slot_t  : 0..INFLIGHT-1;
@@ -43,6 +54,7 @@ type
   act_t   : enum { ADD, CORRECT, HOLD, DROP };
 
   event_t : record
+    t     : stamp_t;
     s     : seg_t;
     bin   : bin_t;
     split : boolean;
@@ -90,7 +102,8 @@ type
     wn       : fill_t;
     pipe     : array [slot_t] of event_t;
     pn       : fill_t;
-    lastrel  : seg_t;
+    last_t   : stamp_t;
+    last_s   : seg_t;
     sweep    : sweepview_t;
     word     : array [bank_t] of array [bin_t] of count_t;
   end;
@@ -99,7 +112,9 @@ var
   -- rotation
   lstate   : line_t;
   pos      : seg_t;
-  tnow     : seg_t;
+  nsmp     : stamp_t;
+  cross    : array [centre_t] of stamp_t;
+  tnow     : stamp_t;
   table    : array [bank_t] of bankrow_t;
   nsweep   : 0..PIXELS;
   sw_on    : boolean;
@@ -126,9 +141,8 @@ var
   corr_ch  : array [lane_t] of corr_t;
   end_ch   : array [lane_t] of note_t;
 
-  -- ghost accounting in units (a whole event is 2)
-  gin      : array [map_t] of count_t;
-  gout     : array [map_t] of count_t;
+  -- units added or corrected and not yet sent or dropped (an event is 2)
+  owed     : array [map_t] of count_t;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -159,19 +173,60 @@ begin
   return in_map(q) & table[bank_of(q)].pend & table[bank_of(q)].next = q;
 end;
 
-function lane_horizon(l: lane_t): seg_t;
-var h: seg_t;
+-- segment of sample n
+function seg_at(n: -1..PIXELS+1): seg_t;
+var g: seg_t;
 begin
+  g := -1;
+  for c: centre_t do
+    if !isundefined(cross[c]) then
+      if cross[c] <= n then g := c; endif;
+    endif;
+  endfor;
+  return g;
+end;
+
+function earlier(t1: stamp_t; s1: seg_t; t2: stamp_t; s2: seg_t): boolean;
+begin
+  return t1 < t2 | (t1 = t2 & s1 < s2);
+end;
+
+-- The accumulator holds the whole event while either of its pixels waits
+-- for a bank.
+function held(l: lane_t): boolean;
+var ev: event_t;
+begin
+  if lane[l].pn = 0 then
+    return false;
+  endif;
+  ev := lane[l].pipe[0];
+  return (!ev.done0 & waits(ev.s)) | (ev.split & waits(ev.s + 1));
+end;
+
+function lane_horizon(l: lane_t): stamp_t;
+var h: stamp_t;
+begin
+  if HELD_STAMP_HORIZON & held(l) then
+    return lane[l].pipe[0].t;
+  endif;
   h := tnow;
   for i: slot_t do
     if i < lane[l].wn & (HORIZON_HOLDS_LATE | !lane[l].win[i].late) then
-      if lane[l].win[i].s < h then h := lane[l].win[i].s; endif;
+      if lane[l].win[i].t < h then h := lane[l].win[i].t; endif;
     endif;
     if i < lane[l].pn & (HORIZON_HOLDS_LATE | !lane[l].pipe[i].late) then
-      if lane[l].pipe[i].s < h then h := lane[l].pipe[i].s; endif;
+      if lane[l].pipe[i].t < h then h := lane[l].pipe[i].t; endif;
     endif;
   endfor;
   return h;
+end;
+
+-- A held lane lets every sweep pass. The held event's lower pixel is at
+-- least two above the oldest retiring pixel, and the events behind it that
+-- are not late lie no lower, so none of them has a share there.
+function horizon_passed(l: lane_t; x: stamp_t): boolean;
+begin
+  return (!HELD_STAMP_HORIZON & held(l)) | lane_horizon(l) >= x;
 end;
 
 -- Share action at the slice's issue stage (interface 6.3)
@@ -198,6 +253,9 @@ end;
 
 function next_action(l: lane_t): act_t;
 begin
+  if held(l) then
+    return HOLD;
+  endif;
   if lane[l].pipe[0].done0 then
     return share_action(l, lane[l].pipe[0].s + 1, lane[l].pipe[0].bin);
   endif;
@@ -219,10 +277,12 @@ procedure release_oldest(l: lane_t);
 begin
   lane[l].pipe[lane[l].pn] := lane[l].win[0];
   lane[l].pn := lane[l].pn + 1;
-  if isundefined(lane[l].lastrel) then
-    lane[l].lastrel := lane[l].win[0].s;
-  elsif lane[l].win[0].s > lane[l].lastrel then
-    lane[l].lastrel := lane[l].win[0].s;
+  if isundefined(lane[l].last_t) then
+    lane[l].last_t := lane[l].win[0].t;
+    lane[l].last_s := lane[l].win[0].s;
+  elsif earlier(lane[l].last_t, lane[l].last_s, lane[l].win[0].t, lane[l].win[0].s) then
+    lane[l].last_t := lane[l].win[0].t;
+    lane[l].last_s := lane[l].win[0].s;
   endif;
   for i: slot_t do
     if i + 1 < lane[l].wn then
@@ -242,14 +302,14 @@ begin
   switch a
   case ADD:
     lane[l].word[bank_of(q)][b] := lane[l].word[bank_of(q)][b] + w;
-    gin[q] := gin[q] + w;
+    owed[q] := owed[q] + w;
   case CORRECT:
     corr_ch[l].valid  := true;
     corr_ch[l].pixel  := q;
     corr_ch[l].lane   := l;
     corr_ch[l].bin    := b;
     corr_ch[l].weight := w;
-    gin[q] := gin[q] + w;
+    owed[q] := owed[q] + w;
   case DROP:
   else
     error "unexpected share action";
@@ -324,7 +384,7 @@ begin
   if !orec | l != olane | e != obin | q != opixel then
     error "sweep word outside its record slot";
   endif;
-  gout[q] := gout[q] + value;
+  owed[q] := owed[q] - value;
   if obin = BINS - 1 then
     obin := 0;
     if olane = LANES - 1 then
@@ -345,6 +405,8 @@ startstate "reset"
 begin
   lstate := ARMED;
   undefine pos;
+  undefine nsmp;
+  undefine cross;
   undefine tnow;
   for b: bank_t do
     table[b].owned := false;
@@ -384,8 +446,7 @@ begin
   records := 0;
   produced := 0;
   for q: map_t do
-    gin[q]  := 0;
-    gout[q] := 0;
+    owed[q] := 0;
   endfor;
 end;
 
@@ -399,52 +460,68 @@ rule "line start"
 begin
   lstate := LINE;
   pos    := -1;
+  nsmp   := -1;
   tnow   := -1;
   table[0].owned := true;
   table[0].pixel := 0;
 end;
 
-rule "crossing"
-  lstate = LINE
-  & (pos + 2 >= PIXELS
-     | !table[bank_of(pos + 2)].owned
-     | !table[bank_of(pos + 2)].pend
-     | !CROSSING_STALL)
-==>
-var c: pix_t; b: bank_t;
+function crossing_free(step: 1..JUMP): boolean;
 begin
-  c := pos + 1;
-
-  -- assign pixel c+1
-  if c + 1 < PIXELS then
-    b := bank_of(c + 1);
-    if !table[b].owned then
-      table[b].owned := true;
-      table[b].pixel := c + 1;
-    else
-      assert retiring(table[b].pixel) "bank reused while its pixel is active";
-      if table[b].pend then
-        error "second pending assignment on one bank";
-      endif;
-      table[b].pend := true;
-      table[b].next := c + 1;
-    endif;
-  endif;
-  pos := c;
-
-  -- line end flushes every window
-  if c = PIXELS then
-    lstate := RETIRE;
-    for l: lane_t do
-      while lane[l].wn > 0 do
-        release_oldest(l);
-      endwhile;
-    endfor;
-  endif;
+  return !CROSSING_STALL
+       | forall c: centre_t do
+           (c > pos & c <= pos + step & c + 1 < PIXELS)
+           -> !(table[bank_of(c + 1)].owned & table[bank_of(c + 1)].pend)
+         endforall;
 end;
 
+-- One sample crosses up to JUMP centres, taken in order, and reaches the
+-- lanes only after all of them.
+ruleset step: 1..JUMP do
+  rule "encoder sample"
+    lstate = LINE & pos + step <= PIXELS & crossing_free(step)
+  ==>
+  var b: bank_t; last: centre_t;
+  begin
+    nsmp := nsmp + 1;
+    last := pos + step;
+    for c: centre_t do
+      if c > pos & c <= last then
+        cross[c] := nsmp;
+        pos := c;
+
+        -- assign pixel c+1
+        if c + 1 < PIXELS then
+          b := bank_of(c + 1);
+          if !table[b].owned then
+            table[b].owned := true;
+            table[b].pixel := c + 1;
+          else
+            assert retiring(table[b].pixel) "bank reused while its pixel is active";
+            if table[b].pend then
+              error "second pending assignment on one bank";
+            endif;
+            table[b].pend := true;
+            table[b].next := c + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    -- line end flushes every window
+    if pos = PIXELS then
+      lstate := RETIRE;
+      for l: lane_t do
+        while lane[l].wn > 0 do
+          release_oldest(l);
+        endwhile;
+      endfor;
+    endif;
+  end;
+endruleset;
+
 rule "encoder time"
-  lstate != ARMED & tnow < pos
+  lstate != ARMED & tnow < nsmp
 ==>
 begin
   tnow := tnow + 1;
@@ -454,7 +531,7 @@ rule "sweep start"
   !sw_on & nsweep < PIXELS & lstate != ARMED
   & retiring(nsweep) & owns(nsweep)
   & qn = 0 & !orec
-  & forall l: lane_t do lane_horizon(l) >= nsweep + 1 endforall
+  & forall l: lane_t do horizon_passed(l, cross[nsweep + 1]) endforall
 ==>
 begin
   sw_on    := true;
@@ -496,25 +573,31 @@ end;
 -- Lanes
 -- ---------------------------------------------------------------------------
 
-ruleset l: lane_t; s: seg_t; e: bin_t; split: boolean do
+-- An event of the newest interval lies in the newest sample's segment,
+-- since the next sample is not known yet.
+ruleset l: lane_t; t: stamp_t; s: seg_t; e: bin_t; split: boolean do
   rule "event arrives"
     (lstate = LINE | lstate = RETIRE)
     & produced < EVENTS
     & lane[l].wn + lane[l].pn < INFLIGHT
-    & s <= pos & s + 2 >= pos
+    & t <= nsmp & t + 2 >= nsmp
+    & s >= seg_at(t)
+    & ((t = nsmp & s = pos) | (t < nsmp & s <= seg_at(t + 1)))
 ==>
   var ev: event_t; k: fill_t;
   begin
+    ev.t     := t;
     ev.s     := s;
     ev.bin   := e;
     ev.split := split;
-    ev.late  := s < tnow | (!isundefined(lane[l].lastrel) & s < lane[l].lastrel);
+    ev.late  := t < tnow
+              | (!isundefined(lane[l].last_t) & earlier(t, s, lane[l].last_t, lane[l].last_s));
     ev.done0 := false;
     produced := produced + 1;
 
     -- sorted insert, oldest first
     k := lane[l].wn;
-    while k > 0 & lane[l].win[k - 1].s > s do
+    while k > 0 & earlier(t, s, lane[l].win[k - 1].t, lane[l].win[k - 1].s) do
       lane[l].win[k] := lane[l].win[k - 1];
       k := k - 1;
     endwhile;
@@ -524,6 +607,8 @@ ruleset l: lane_t; s: seg_t; e: bin_t; split: boolean do
 endruleset;
 
 ruleset l: lane_t do
+  -- A release at any time stands for a full window, SPAN and two later
+  -- samples alike.
   rule "window release"
     lane[l].wn > 0
   ==>
@@ -534,7 +619,7 @@ ruleset l: lane_t do
   rule "interpolate old"
     lane[l].pn > 0
     & lane[l].pipe[0].late & !lane[l].pipe[0].done0
-    & lane[l].pipe[0].s + HISTORY < pos
+    & lane[l].pipe[0].t + HISTORY < nsmp
   ==>
   begin
     pop_pipe(l);
@@ -542,8 +627,7 @@ ruleset l: lane_t do
 
   rule "share issue"
     lane[l].pn > 0
-    & lane[l].pipe[0].s <= pos
-    & (!lane[l].pipe[0].late | lane[l].pipe[0].done0 | lane[l].pipe[0].s + HISTORY >= pos)
+    & (!lane[l].pipe[0].late | lane[l].pipe[0].done0 | lane[l].pipe[0].t + HISTORY >= nsmp)
     & next_action(l) != HOLD
   ==>
   var ev: event_t;
@@ -610,13 +694,19 @@ endruleset;
 -- Output
 -- ---------------------------------------------------------------------------
 
+-- A correction that finds the queue full is dropped and counted, so the
+-- queue never holds a lane.
 ruleset l: lane_t do
-  rule "correction request accepted"
-    corr_ch[l].valid & qn < QDEPTH
+  rule "correction request taken"
+    corr_ch[l].valid
   ==>
   begin
-    queue[qn] := corr_ch[l];
-    qn := qn + 1;
+    if qn < QDEPTH then
+      queue[qn] := corr_ch[l];
+      qn := qn + 1;
+    else
+      owed[corr_ch[l].pixel] := owed[corr_ch[l].pixel] - corr_ch[l].weight;
+    endif;
     undefine corr_ch[l];
     corr_ch[l].valid := false;
   end;
@@ -629,7 +719,7 @@ begin
   if queue[0].pixel >= records then
     error "correction before its pixel record";
   endif;
-  gout[queue[0].pixel] := gout[queue[0].pixel] + queue[0].weight;
+  owed[queue[0].pixel] := owed[queue[0].pixel] - queue[0].weight;
   for i: qslot_t do
     if i + 1 < qn then
       queue[i] := queue[i + 1];
@@ -651,7 +741,7 @@ end;
 
 invariant "every unit leaves exactly once"
   (lstate = IDLE & quiet())
-  -> forall q: map_t do gin[q] = gout[q] endforall;
+  -> forall q: map_t do owed[q] = 0 endforall;
 
 invariant "ownership"
   forall b: bank_t do
