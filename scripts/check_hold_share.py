@@ -121,10 +121,21 @@ def main():
         print("FAIL: hold share, no standard-cell area in the layout")
         return 1
 
-    # Every buffer that the logs report must be found, or the share is low
-    if hold_count != logged:
-        print(f"FAIL: hold share, {hold_count} hold buffers in the layout but {logged} in the logs")
+    # A later setup repair may remove a hold buffer, but a cell that the name
+    # pattern misses would make the share low. Buffers that the logs report
+    # and the layout lacks are therefore counted at the largest hold cell's
+    # area, and more buffers in the layout than in the logs is a fault.
+    if hold_count > logged:
+        print(f"FAIL: hold share, {hold_count} hold buffers in the layout but only {logged} in the logs")
         return 1
+    missing = logged - hold_count
+    if missing > 0:
+        if not hold_masters:
+            print(f"FAIL: hold share, {logged} hold buffers in the logs and none in the layout")
+            return 1
+        largest = max(cells[master]["area"] for master in hold_masters)
+        hold_area += missing * largest
+        print(f"not in layout  {missing:6d} logged buffers, counted at {largest:.1f} um2 each")
 
     share = 100.0 * hold_area / cell_area
     print(f"hold share     {share:.2f} % (limit {args.limit_pct:g} %)")
