@@ -28,6 +28,7 @@ set_dont_use $dont_use_cells
 # bound; the crossing-window check measures the result.
 set_max_delay 1.3 -ignore_clock_latency -from [get_cells u_core.u_bist.refuse*] \
     -to [get_pins u_core.u_lane*.u_capture.u_sync_refuse.sync_meta*/D]
+
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 set_propagated_clock [all_clocks]
 
@@ -48,9 +49,39 @@ proc read_extracted {name} {
 # ===========================================================================
 
 global_route -start_incremental
+
 read_extracted 5_fix_start
 report_worst_slack -max
 report_worst_slack -min
+
+# ===========================================================================
+# BIST request delay
+# ===========================================================================
+
+# The BIST request may reach the core no earlier than 1 ns before the TCK
+# edge that sets it (interface specification, section 3.1). The core tree
+# comes later than the TAP's, and with the data path that repair leaves the
+# request was seen 1.02 ns early at the slow corner. A delay cell ahead of
+# the core's synchronizer moves both sides of the range later by about
+# 0.6 ns (slow) and 0.3 ns (fast), inside the 2.5 ns that the window allows
+# after the edge. The constraints time this crossing for its maximum only,
+# so repair would not add the delay itself.
+set block [ord::get_db_block]
+set request_sync [sta::sta_to_db_inst [get_cells u_core.u_bist.u_sync_req.sync_meta*]]
+set request_pin [$request_sync findITerm D]
+set request_net [$request_pin getNet]
+set request_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] bist_request_delay]
+set request_delay_net [odb::dbNet_create $block bist_request_delay_net]
+lassign [$request_sync getLocation] x y
+$request_delay setLocation $x [expr {$y + [[$request_sync getMaster] getHeight]}]
+$request_delay setPlacementStatus PLACED
+[$request_delay findITerm A] connect $request_net
+[$request_delay findITerm X] connect $request_delay_net
+$request_pin disconnect
+$request_pin connect $request_delay_net
+if {[$request_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$request_net getWire]
+}
 
 # ===========================================================================
 # SPI output register
