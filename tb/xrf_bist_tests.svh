@@ -470,6 +470,13 @@
 
   task automatic test_bist_handshake();
     bring_up();
+
+    // An earlier test of the same run may have restarted TCK half a period
+    // off its grid
+    tck_running = 1'b0;
+    #60.0;
+    tck_resume();
+
     tap_reset();
     second_request_in_run();
     second_request_at_acknowledge();

@@ -482,12 +482,9 @@ package xrf_model_pkg;
             f      = fraction_of(u);
             bin    = bin_of(words[i].energy);
 
-            // Whole stamps, never taken modulo 2^20, decide line membership
-            // for a line of any length
-            line_id = later.line_id;
-            if (line_id >= 0 && words[i].stamp < lines[line_id].start_stamp) begin
-              line_id = -1;
-            end
+            // A line holds the events whose pair lies within it, at any
+            // length, so no stamps are compared
+            line_id = (earlier.line_id == later.line_id) ? later.line_id : -1;
             add_share(i, line_id, later.assigned, words[i].retired_below, pixel, words[i].lane, bin, 256 - f, outside);
             if (f != 0) begin
               add_share(i, line_id, later.assigned, words[i].retired_below, pixel + 1, words[i].lane, bin, f, outside);

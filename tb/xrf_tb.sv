@@ -3310,7 +3310,10 @@ module xrf_tb;
     stage_move_to(4 * 256 + 32, 256, 8000);
     line_end = ts_now;
     lanes_stop();
-    wait_us(3.0);
+
+    // Every event leaves its window by the second sample after it, and the
+    // drop of one stamped after the line's end may be counted that late
+    sys_wait(2 * INTERVAL + 40);
     snapshot_all(counts);
     wait_records(4, 400);
     check_status_bits(32'h0006, 32'h0004, "map done");
@@ -3535,7 +3538,7 @@ module xrf_tb;
     while (ts_now < line_end + interval + 8) begin
       sys_wait(1);
     end
-    check_sweep_times(0, pixels, 16, 20.0);
+    check_sweep_times(test_record_base, pixels, 16, 20.0);
     wait_us(3.0);
     snapshot_all(counts);
     check_status_bits(32'h0006, 32'h0004, "map done without a flush");
@@ -3647,7 +3650,7 @@ module xrf_tb;
     model.add_correction_burst(0, first[0], last[0], 0);
     model.add_correction_burst(0, first[1], last[1], 1);
     lanes_stop();
-    wait_us(3.0);
+    sys_wait(2 * INTERVAL + 40);
     snapshot_all(counts);
     wait_records(4, 400);
     check_status_bits(32'h0006, 32'h0004, "map done");
@@ -3659,7 +3662,8 @@ module xrf_tb;
     end
     seen = '{0, 0};
     foreach (corrections[c]) begin
-      if (corrections[c].lane == 0 && corrections[c].record_index >= 0 && corrections[c].record_index < 2) begin
+      if (corrections[c].segment == models.size() - 1 && corrections[c].lane == 0 && corrections[c].record_index >= 0
+          && corrections[c].record_index < 2) begin
         seen[corrections[c].record_index]++;
       end
     end
