@@ -863,3 +863,25 @@ items below. The last column gives the figure of release run r19
        with capacitance scaled by 1.12 and 0.88 (section 8.1)
      - The kit's rules hold one RC corner
      - none
+   * - 16
+     - A burst of more than 32 late shares while one pixel record is on
+       the bus: the corrections past the queue's 32 entries are dropped
+       and counted in ``OUTSIDE`` (interface specification, section 8.3)
+     - The queue drains only between records of 8,194 cycles, and holding
+       the lane that long lost its ordinary events to ``OLD``. Such a
+       count is accounted for but not sent
+     - ``test=correction_burst``: 24 and 32 records, 8 drops counted
+   * - 17
+     - Encoder words at most 250,000 sys cycles (5 ms) apart and
+       ``ENC_LATENCY`` at most 250,000 while a map runs (interface
+       specification, section 4.1)
+     - Stamps are 20 bits and compare in order only within 2^19 sys
+       cycles (design specification, section 6.4)
+     - none
+   * - 18
+     - At the shortest dwell with every lane at the full input rate, the
+       sweeps may fall behind by a few cycles a pixel until a FIFO
+       overflows (design review, case 22)
+     - Read from a cycle model of one lane, not shown in simulation; a
+       longer dwell or a lower ``SPAN`` and rate avoid it
+     - not analysed in the chip simulation

@@ -634,7 +634,9 @@ sample's arrival at the lanes to the first sweep read. Measured at the
 pins, the time from the ``clk_sys`` edge that completes the sample stamped
 ``SPAN`` or more after a crossing to the first half-word of that pixel's
 record is 50 to 51 core cycles at both rates, when no earlier record or
-correction delays it. With an encoder
+correction delays it and that sample crosses no centre itself; each
+centre that it crosses adds about 2 core cycles (52 to 56 cycles were
+measured for one to three). With an encoder
 whose own latency and transfer take 4 sys cycles (80 ns), ``L`` is 430 ns
 and the longest interval at long dwells is 530 ns (26 sys cycles). The reset value of
 ``SPAN`` (64 sys cycles, 1,280 ns) fills the whole buffer alone, so the
