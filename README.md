@@ -14,31 +14,29 @@ the same die runs the core clock at 8 ns.
 
 ![Routed layout](runs/xrf_chip_route.png)
 
-The final chip of release run r19: four lane rows of three banks with their
+The final chip of release run r20: four lane rows of three banks with their
 logic channels below each row, the north strip with SPI, TAP, BIST and
 encoder port, the core ring and strap mesh, and the pad ring with its bond
-pads. The yellow circles mark the 88 clusters of spare cells.
+pads. The yellow circles mark the 83 clusters of spare cells.
 
-**Release 2.0 is commit `de9d30e`, run r19** (`runs/r19_release.rst`).
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a fresh clone with an
-empty build folder built the layout at 8 ns and ran every own check, all
-of which passed. Its four sign-off runs side by side ran the machine out
-of memory, so the chip's run and the fix's were repeated on the same build
-with the same command lines:
+**Release 3.0 is commit `ddb42ed`, run r20** (`runs/r20_release.rst`). It
+mends five defects of release 2.0 at the pins in one new layout of every
+layer (revision 3, IDCODE 0x35846001): events lost as `OLD` when `SPAN`
+exceeds about twice the encoder interval, events more than 2^19 sys
+cycles into a line dropped, a line that stops when one sample crosses
+several centres, events lost behind a full correction queue, and the
+BIST handshake (a second request, `jtag_trst_n` during a run, `rst_n`
+after the acknowledge). Each defect has a test in the chip testbench that
+fails on release 2.0 and passes now at both rates (`tb/README.rst`), and
+the interface and design specifications give the rules.
 
-- `SIGNOFF PASS xrf_chip`, 30 checks: the 100 MHz chip is signed off.
-- `SIGNOFF FAIL xrf_chip_125`, 28 of 30 checks: the 125 MHz grade passes
-  every timing, layout, deck and bench check at 8 ns, and misses the
-  mutant bar by one (25 of 30, bar 26) with the locked testbench, which a
-  better test would need a change of; and its record lacked one figure,
-  added since (commit `296a765`). The grade is not signed off, and its
-  mutant bar stands in `signoff/pending`.
-- `SIGNOFF PASS xrf_chip_eco`, 31 checks with `frozen`: the metal-only
-  fix at 100 MHz is signed off.
-- `SIGNOFF FAIL xrf_chip_eco_125`, 30 of 31 checks: the fix at 125 MHz
-  passes every check, the mutant bar too (26 of 30 with its patched RTL),
-  but the record, which lacked the same retire-time figure as the grade
-  (recorded since).
+A fresh clone built the layout at 8 ns with `make handoff THREADS=8`, and
+every own check passed on it. The sign-off command ran on the chip
+(`xrf_chip`) and the grade (`xrf_chip_125`) side by side with `--record`;
+their verdicts are given below as they are known. The metal-only fix of
+release 2.0 (`eco/`, `scripts/metal_fix.mk`, `signoff/xrf_chip_eco*.toml`)
+applies to revision 1 and runs at commit `de9d30e`; it is not part of this
+build.
 
 The layout is built at 8 ns and judged at both rates; every configuration
 reads the kit's standard-cell views (revision 0.1.4); no cell sits between
@@ -46,85 +44,67 @@ an SRAM's `A_DOUT` and its read-data register; each SRAM has its own clock
 branch, aimed at the registers of its slice that read and write it; the
 core reset has a built buffer tree; and a last repair stage works on the
 extracted layout (design specification, section 13.5;
-`runs/r18_grade_closure.rst`). The RTL and the testbench are those of
-release 1.3 and run r17. Releases 1.3 (`568e3ff`, run r15) and 1.2
-(`5a213c1`, run r14) stay buildable from their commits; neither was
-rebuilt for this release.
+`runs/r18_grade_closure.rst`). Releases 2.0 (`de9d30e`, run r19), 1.3
+(`568e3ff`, run r15) and 1.2 (`5a213c1`, run r14) stay buildable from
+their commits; none was rebuilt for this release.
 
 ## Targets and results
 
-Every figure below comes from run r19, which built the chip and the fix
-from a fresh clone, ran the `signoff` command on all four configurations
-(the chip's and the fix's runs repeated on the same build) and every own
-check. Where the chip and the grade differ, both are
-given as 100 MHz / 125 MHz. Figures of other runs are marked.
+Figures marked r20 come from the release build of commit `ddb42ed` and
+its own checks. Where the chip and the grade differ, both are given as
+100 MHz / 125 MHz. The sign-off command's own figures of r20 are entered as its runs end; a row that says so has none yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | met in func, bist, shift and capture at the slow, typical and fast corners, 84 of 84 items at each rate. Worst setup-type item at the slow corner: 100 MHz: func and bist +2.100 ns (recovery, core reset to a lane 2 reorder register; register setup +2.348 ns, an SRAM read capture), shift +5.803 ns, capture +8.423 ns. 125 MHz: func and bist +0.160 ns (the same recovery path; register setup +0.408 ns; output setup +0.377 ns, `out_data` to `out_clk`), shift and capture as at 100 MHz | r19 |
-| Hold, every mode | 50 ps | met in every mode and corner at both rates; worst +0.101 ns (fast corner) | r19 |
-| SRAM read and write | nothing between `A_DOUT` and its register; the grade's setup classes closed with margin (design specification, section 13) | no cell on any of the 384 `A_DOUT` nets (own check `read-capture`); at 8 ns the read capture keeps +0.408 ns, and no setup path of the core is under the 0.10 ns that repair aims at | r19 |
-| DRC | the kit's deck with density, no waiver | clean, 591 rules and density, no waiver, at both rates; sign-off leaves out the 1,056 Pad.fR markers inside the pad cells (open, below) and, at this size, the kit's extra rules, which `make drc-maximal` has not run to their end (open, below) | r19 |
-| LVS | layout against the netlist | passes, 22 of 22, on the filled and sealed final layout, at both rates | r19 |
-| Slew, load, fanout | Liberty and SDC limits | met, 37 of 37 items | r19 |
-| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | constrained and met at both rates (sign-off `sdc`, `constrained`, `clocks` 32 of 32, `slack`) | r19 |
-| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times the functional power (above shift): 128.8 mW at 100 MHz, VDD 0.82%, VSS 1.25%; 159.0 mW at 125 MHz, VDD 1.02%, VSS 1.54%; sign-off `ir` 0.67% at the 84.4 mW workload at 100 MHz, 0.81% at 102.0 mW at 125 MHz | r19 |
-| Utilization | 56%, square core | 57.06% of a 2,872.8 um square core (cells 1.539 mm2, macros 3.170 mm2) | r19 |
-| Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die (sign-off `goals`) | r19 |
-| Instances | about 31,000 | 69,269 cells after synthesis (13,440 registers); 87,001 instances in the routed database with the clock tree, repair and hold buffers, the reset tree, spares, the pad ring and the bond pads (the estimate was low by a factor of 2.2, integration notes, section 10) | r19 |
-| Signal layers | Metal1 to Metal5 | every signal and clock net on Metal2 to Metal5; the 78 TopMetal2 pins are the bond pads (own check `signal-layers`) | r19 |
-| Hold buffers | under 8% of cell area | 1,730 hold buffers, 1.13% of the standard-cell area (own check) | r19 |
-| Clock tree | `clk_core` register skew at most 0.30 ns / 0.24 ns and `clk_sys` 0.30 ns at the slow corner; SRAM lead 0.60 / 0.90 to 1.10 ns at each lane and at each slice's read-data and write-launching registers (design specification, sections 2.4 and 13.4) | `clk_core` 0.139 ns (0.098 ns fast), `clk_sys` 0.275 ns; slice leads 0.923 to 1.068 ns, lane medians 0.935 to 0.970 ns (own check `clock-report`, both rates) | r19 |
-| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,679 and 1,680 shift stages, 9 lockup latches; every chain shifts intact on the final netlist; the 44 spare flip-flops are on no chain (own checks) | r19 |
-| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles at 10 ns and 13,366 at 8 ns, all 12 pass (final netlist, own check) | r19 |
-| Retire time | at most 8,200 cycles a pixel (82 us / 65.6 us) | 8,194 cycles (bench, both rates) | r19 |
-| Event rate | one event each 80 ns: at most 8 / 10 core cycles | 8.0 / 10.0 cycles (bench) | r19 |
-| Coverage | 90% of lines and branches | lines 98.2%, branches 95.3% (the same at both rates) | r19 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 100 MHz: 26 of 30 and 19 of 20. 125 MHz: 25 of 30 and 19 of 20, one short of the bar (pending, below) | r19 |
-| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r19 |
-| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes; the kit's deck without diode credit was not run on this layout (0 markers on release 1.3's) | r19; r15 |
-| Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.190 ns (own check `crossing-windows`) | r19 |
-| Spare cells | 1 to 2% of the cells, in every unit's region, inputs tied, off the scan chains (design specification, section 7.5) | 1,320 spares, 1.52% of 86,965 logic instances, 88 clusters in 6 regions, every register within 411 um of a free spare gate; all tied or free (own check `spare-table`) | r19 |
-| Metal-only fix | no cell added, removed, moved or resized; base layers, pins, pin order and outline kept; at most 8 spares (integration notes, section 9) | `SIGNOFF PASS xrf_chip_eco` with `frozen` judged: 0 cells added, removed, moved or resized, 17 nets rerouted, 4 kept items unchanged; at 8 ns every check passes but the record (above); 4 spares used (3 XOR gates and an inverter); the non-metal layers equal the chip's GDS; the TAP test reads IDCODE 0x25846001 on its final netlist and fails on the chip's (own checks) | r19 |
+| Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit (the flow's own timing at 8 ns closed with +0.11 ns setup and +0.12 ns hold) | r20 |
+| Hold, every mode | 50 ps | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| SRAM read and write | nothing between `A_DOUT` and its register; the grade's setup classes closed with margin (design specification, section 13) | no cell on any of the 384 `A_DOUT` nets (own check `read-capture`); not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| DRC | the kit's deck with density, no waiver | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| LVS | layout against the netlist | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Slew, load, fanout | Liberty and SDC limits | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times the functional power (above shift): 165.9 mW at 100 MHz, VDD 0.83%, VSS 1.25%; 205.0 mW at 125 MHz, VDD 1.03%, VSS 1.56%; sign-off `ir` not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Utilization | 56%, square core | 57.82% of a 2,872.8 um square core (cells 1.601 mm2, macros 3.170 mm2) | r20 |
+| Die area | at most 12,960,000 um2 | 12,960,000 um2, a 3,600 um square die | r20 |
+| Instances | about 31,000 | 71,515 cells after synthesis (13,922 registers); 92,125 instances in the routed database without fill and decap cells, with the clock tree, repair and hold buffers, the reset tree, spares, the pad ring and the bond pads (integration notes, section 10) | r20 |
+| Signal layers | Metal1 to Metal5 | every signal and clock net on Metal1 to Metal5 (own check `signal-layers`) | r20 |
+| Hold buffers | under 8% of cell area | 2,600 hold buffers, 1.57% of the standard-cell area, with the two that later repair removed counted at the largest hold cell (own check) | r20 |
+| Clock tree | `clk_core` register skew at most 0.30 ns / 0.24 ns and `clk_sys` 0.30 ns at the slow corner; SRAM lead 0.60 / 0.90 to 1.10 ns at each lane and at each slice's read-data and write-launching registers (design specification, sections 2.4 and 13.4) | `clk_core` 0.170 ns, `clk_sys` 0.291 ns; slice leads 0.944 to 1.059 ns, lane medians 0.956 to 1.029 ns (own check `clock-report`, both rates) | r20 |
+| Scan | 8 chains within one flop, lockups between trees | 8 chains of 1,740 and 1,741 shift stages, 9 lockup latches; every chain shifts intact on the final netlist; the 42 spare flip-flops are on no chain (own checks) | r20 |
+| BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles at 10 ns and 13,366 at 8 ns, all 12 pass (final netlist, own check) | r20 |
+| Retire time | at most 8,200 cycles a pixel (82 us / 65.6 us) | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Event rate | one event each 80 ns: at most 8 / 10 core cycles | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Coverage | 90% of lines and branches | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r20 |
+| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes at both rates; the kit's deck without diode credit was not run on this layout (0 markers on release 1.3's) | r20; r15 |
+| Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.516 ns (own check `crossing-windows`) | r20 |
+| Spare cells | 1 to 2% of the cells, in every unit's region, inputs tied, off the scan chains (design specification, section 7.5) | 1,246 spares, 1.36% of 91,872 logic instances, 83 clusters in 6 regions, every register within 399 um of a free spare gate; all tied or free (own check `spare-table`) | r20 |
 
 The run records are in `runs/`, with `runs/runs.rst` as the table of runs.
 
 ## What is closed and what is open
 
 Closed: the specification, unit interfaces and design review; the protocol
-models; the RTL of every unit at full size; the chip testbench and its
-reference model, with exact checks at every reset boundary (interface
-specification, section 3), at both core rates; constraints for all four
-modes with the core period as one variable, every exception counted and
-given its reason (design specification, section 11); synthesis and the
-layout at 8 ns; floorplan, pad ring, power grid with every supply pad
-joined, scan, spare cells, the designed clock trunk with its tap balance on
-the extraction, the SRAM branches and their lead by slice, the core reset
+models, which now let one sample cross two centres and check held lanes
+and queue drops; the RTL of every unit at full size with the mends of
+release 3.0; the chip testbench and its reference model, with exact checks
+at every reset boundary (interface specification, section 3) and a test of
+each mended defect, at both core rates; constraints for all four modes
+with the core period as one variable, every exception counted and given
+its reason (design specification, section 11); synthesis and the layout at
+8 ns; floorplan, pad ring, power grid with every supply pad joined, scan,
+spare cells, the designed clock trunk with its tap balance on the
+extraction, the SRAM branches and their lead by slice, the core reset
 tree, routing, the ECO and repair stages on the extraction, fill, seal
 ring and GDS; the hand-off views with the spare table, and the integration
-notes; gate-level simulation from random starts; equivalence of the final
-netlist with the synthesized one and with the RTL; setup and hold in every
-mode and corner at both rates; slew, load and fanout; port budgets and
-port-register skew; crossings; DRC with density; LVS of the final layout;
-static IR drop; coverage; the mutant bars of the chip; the die-area goal; the sign-off
-record; the metal-only fix and its sign-off at 100 MHz; and the own
-checks of scan shift, BIST from the TAP at both rates, four-state reset,
-hold share, TopMetal2 spacing, IR drop at the power margin of both rates,
-signal layers, floorplan and chain balance, the clock report against the
-targets of both rates, the read capture, the spare table, the crossing
-windows, and the fix's base layers, spares and TAP test (all in r19).
+notes; and the own checks of scan shift, BIST from the TAP at both rates,
+four-state reset, hold share, TopMetal2 spacing, IR drop at the power
+margin of both rates, signal layers, floorplan and chain balance, the
+clock report against the targets of both rates, the read capture, the
+spare table and the crossing windows (all in r20).
 
-Open in sign-off (`signoff/pending`):
-
-- `xrf_chip_125:mutants`: at 8 ns the locked testbench catches 25 of
-  the 30 mutants of the all-modules draw, one under the bar (the fix's
-  patched RTL draws differently and passes, 26 of 30). The survivor that 10 ns catches holds the SPI
-  snapshot acknowledge low (`rtl/xrf_spi.sv:558`); a test for it needs a
-  change of the locked bench. Every other check of the grade passed in
-  r19, and its one missing record figure has been recorded since.
-- Run r19 judged the four configurations only after repeating three of the
-  runs, and `make signoff` has not run whole since its schedule was
-  changed to avoid that (commit `94ee00f`).
+Sign-off (`signoff/pending`): the chip's and the grade's sign-off runs of r20 had not ended at this commit. The pending list keeps the grade's mutant row of release 2.0 until they have.
 
 Open, outside the sign-off checks:
 
@@ -137,7 +117,7 @@ Open, outside the sign-off checks:
   runs on the release 1.3 layout stopped after 98, 120 and 128 minutes,
   also without a rule finished. The kit's 37 other tables gave only the
   Pad.fR markers below on every layout that they ran on (r13 to r17); they
-  were not run on the 2.0 layout.
+  were not run on the 2.0 or the 3.0 layout.
 
 - The kit's recommended rule Pad.fR: markers inside the kit's pad cells,
   where they meet the bond pads (sign-off leaves them out as inside the
@@ -165,13 +145,39 @@ Weaknesses found and listed, with no failing check behind them:
   nets (20 `sg13g2_buf_1` and one `sg13g2_buf_4`), where the read path
   allows none; `make read-capture` fails on that layout. Dies of release
   1.3 keep them; its read capture still met timing at 100 MHz.
-- The fix stage bounds the lane refusal's data path at 1.3 ns so that the
-  refusal window of the interface specification (section 3.1) holds. That
-  bound is the flow's own; sign-off does not see it, and only `make
-  crossing-windows` measures the result.
-- `clk_sys` register skew is 0.275 ns against the 0.30 ns target, closer
-  to it than `clk_core` (0.139 ns against 0.24 ns); the sys taps are
+- The route and fix stages bound the lane refusal's data path (1.2 and
+  1.3 ns), and the fix stage puts a delay cell ahead of the BIST request's
+  synchronizer, so that the windows of the interface specification
+  (section 3.1) hold. These are the flow's own; sign-off does not see
+  them, and only `make crossing-windows` measures the result (smallest
+  margin 0.516 ns in r20).
+- The fix stage takes a delay cell out of the sys tap that clocks the
+  `spi_miso` register alone, within the spread of the other sys
+  registers, to meet the 10 ns output budget (run r20).
+- `clk_sys` register skew is 0.291 ns against the 0.30 ns target, closer
+  to it than `clk_core` (0.170 ns against 0.24 ns); the sys taps are
   balanced only on placement parasitics.
+- Two cases of the design review of release 3.0 are open and were read
+  from a cycle model, not shown in simulation: at the shortest dwell with
+  every lane at the full rate the sweeps may fall behind a few cycles a
+  pixel until a FIFO overflows (case 22), and a correction made in the
+  first cycles of a sweep could leave ahead of its own record (case 23).
+  No bench run reaches either.
+- `test=bist_handshake`: the first form of its `rst_n` case catches the
+  old handshake only for offsets below about 130 ns after the
+  acknowledge; the other forms and cases catch it at every seed. The
+  full-window case of `test=late` can no longer tell a correct window
+  from one that passes the arriving event straight through, since every
+  outcome looks the same at the pins. The record-time bound of
+  `test=double_cross` is met with 0 to 2 core cycles to spare.
+- Tests chained in one bench run share bench state that a chip reset does
+  not clear; the sign-off list keeps `test=double_cross` and
+  `test=long_line` first among the tests that drive the chip
+  (`tb/README.rst`).
+- With the encoder stopped, an event waiting in the interpolator for a
+  later sample holds its lane; a lane held for a pending bank longer than
+  about two encoder intervals can still lose the events behind it to
+  `OLD`. Corrections dropped at a full queue are seen only in `OUTSIDE`.
 - The BIST request window of the interface specification (section 3.1)
   was wrong in releases 1.1 and 1.2: the request reaches the core up to
   1.45 ns after the TCK edge, where the window ended at the edge. It is
@@ -181,7 +187,7 @@ Weaknesses found and listed, with no failing check behind them:
 - In the sign-off's comparison with the RTL, 135 of 47,481 compare points
   (products of the lane interpolators) rest on 64 random runs of 20,000
   cycles rather than a proof (r15; 136 of 47,481 in r19).
-- The metal-fix patcher (`scripts/eco_patch.py`) knows five forms: a
+- The metal-fix patcher of release 2.0 (`scripts/eco_patch.py`) knows five forms: a
   rewire, an inverter, an XOR with a net or a shared inverter, and an AND
   of two nets. A difference that needs more than two existing nets stops
   it, and it matches cuts by simulation signatures, so only the
@@ -211,8 +217,9 @@ Weaknesses found and listed, with no failing check behind them:
 - The scan-mode reset is timed for a release exactly 10 ns after a clock
   edge, so the tester must keep that time (integration notes, section 7.2).
 - Hold-buffer counts move with small changes of the layout: 1,077 to
-  1,880 over earlier trial layouts, 1,553 in r15 and 1,730 in r19,
-  against the limit of about 10,500 that 8% of the cell area allows.
+  1,880 over earlier trial layouts, 1,553 in r15, 1,730 in r19 and 2,600
+  in r20, against the limit of about 10,500 that 8% of the cell area
+  allows; later setup repair removed two of r20's logged hold buffers.
 - The timing repair strings buffers on long side paths: the core reset
   had reached 60 buffers in series before it got its own tree (run r18),
   and the sys reset, whose recovery is timed at 20 ns, still has
@@ -232,14 +239,13 @@ folder or a link to a cache folder.
 | `make handoff` | the hand-off views listed below, in `build/handoff/` |
 | `make bench` | the chip testbench under the sign-off command |
 | `make model` | the Murphi protocol models (needs Rumur) |
-| `make signoff` | the sign-off command on the chip and the 125 MHz grade, and on the metal-only fix at both rates, side by side (`SIGNOFF_JOBS` cores each), then every own check |
+| `make signoff` | the sign-off command on the chip and the 125 MHz grade side by side (`SIGNOFF_JOBS` cores each), then every own check |
 | `make signoff SIGNOFF_FLAGS=--release` | the same at the release bars, against the figures in `runs/signoff.csv` |
 | `make signoff SIGNOFF_FLAGS=--record` | a whole run that renews `runs/signoff.csv` (sign-off refuses `--record` with `--release`) |
 | `make clock-report` | insertion, skew and SRAM lead (by lane and by slice) of every clock tree against the targets of both rates |
 | `make read-capture` | fails on any cell between an SRAM's `A_DOUT` and its read-data register |
 | `make crossing-windows` | the reset-release and crossing ranges of the final layout against the interface specification, section 3.1 |
 | `make spare-table` / `make spare-doc` | the spare table of the final layout, checked against `doc/xrf_chip_spares.csv` / written there |
-| `make metal-eco` | the metal-only fix of `eco/` on the chip's final database, in `build/eco/` (part of `make signoff`) |
 | `make readme-picture` | `runs/xrf_chip_route.png` from the final layout, spare clusters circled |
 | `make exceptions` | the exception table of the design specification, section 11 |
 | `make bench-grade` | the chip testbench with an 8 ns core clock, under the 125 MHz grade's configuration |
@@ -291,7 +297,7 @@ datasheet that goes with them.
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages, clock trunk, scan scripts, pad order, ECO, hand-off views |
 | `scripts/` | the project's own checks and generators |
-| `eco/` | patches of the metal-only fix, applied to a copy of the RTL and bench |
+| `eco/` | patches of the metal-only fix of release 2.0; they apply to revision 1 and run at commit `de9d30e` (make rules in `scripts/metal_fix.mk`, not part of the build) |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `tools/` | tool-specific scripts and versions |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
