@@ -70,3 +70,49 @@ fix          +0.11        +0.12
 ===========  ===========  ==========
 
 Utilization after the fix stage is 57.9%.
+
+Own checks
+==========
+
+Every own check of ``make signoff`` passed on this layout, run one by one
+in the release clone: scan shift (8 chains of 1,740 and 1,741 stages),
+BIST from the TAP (13,363 core cycles at 10 ns, 13,366 at 8 ns), the
+four-state reset check, hold share (1.57%), TopMetal2 spacing, IR drop
+(VDD 0.83% and VSS 1.25% at 165.9 mW for 10 ns; 1.03% and 1.56% at
+205.0 mW for 8 ns), signal layers, floorplan (57.82%), the clock report
+(``clk_core`` skew 0.170 ns, ``clk_sys`` 0.291 ns, slice leads 0.944 to
+1.059 ns), the read capture, the spare table (1,246 spares, regenerated
+with ``make spare-doc``) and the crossing windows (smallest margin
+0.516 ns), each with its fault case. The hold-share check had first
+failed on its count alone: two of the 2,602 logged hold buffers were gone
+after later setup repair (commit ``6fefb8b``).
+
+Sign-off
+========
+
+``signoff run signoff/xrf_chip.toml --record -j 5`` and the same for
+``xrf_chip_125`` started side by side at 06:02 in two clones of commit
+``ddb42ed`` sharing the build. Beside them ran the Verilator builds of the
+helpers' benches and a CI run, and each build of a bench or netlist took
+45 to 70 minutes. At 08:30 the grade's run had passed lock, design, size,
+structure, placement, antenna, crossings, equivalence (4,717 s), LVS
+(22 of 22, 7,370 s) and grid; the chip's had passed the same up to
+crossings. Their timing reports, read before the verdict, list no
+violated path in any mode or corner:
+
+==================  ===========  ===========
+Worst listed slack  10 ns        8 ns
+==================  ===========  ===========
+func setup, slow    +2.017       +0.077
+func hold, fast     +0.110       +0.110
+shift setup, slow   +7.342       +7.342
+shift hold, fast    --           +0.084
+==================  ===========  ===========
+
+The verdicts, DRC, gate-level simulation, mutants, coverage, power and the
+record figures of these runs were not known when this record was written,
+so ``runs/signoff.csv`` still holds the figures of r19, and a
+``--release`` run has not been made on this layout. The testbench commit
+``d15e588`` (snapshot timing and chained-run state) came after the clone,
+so these runs judged the bench of ``ddb42ed``; both pass all twelve runs
+at both rates in the simulator.

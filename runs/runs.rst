@@ -30,4 +30,5 @@ r17    sign-off     +1.667      --         +0.119     0          0           68,
 r18    grade 8 ns   +0.192      0          +0.101     0          --          69,269  1.540
 r19    sign-off     +2.100      --         +0.101     0          0           69,269  1.539
 r19    grade 8 ns   +0.160      --         +0.101     0          0           69,269  1.539
+r20    flow 8 ns    +0.11       0          +0.12      0          --          71,515  1.601
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================
