@@ -104,7 +104,19 @@ margin of both rates, signal layers, floorplan and chain balance, the
 clock report against the targets of both rates, the read capture, the
 spare table and the crossing windows (all in r20).
 
-Sign-off (`signoff/pending`): the chip's and the grade's sign-off runs of r20 had not ended at this commit. The pending list keeps the grade's mutant row of release 2.0 until they have.
+Open in sign-off:
+
+- Release 3.0 is not signed off yet. The chip's and the grade's sign-off
+  runs of r20 had not ended at this commit: lock, design, size,
+  structure, placement, antenna, grid and crossings had passed at both
+  rates, and equivalence and LVS for the grade; DRC, gate-level
+  simulation, mutants, coverage, power and the record had no verdict.
+  `runs/signoff.csv` still holds r19's figures, so the record check and
+  a `--release` run need a recording run on this layout first.
+- `signoff/pending` keeps the grade's mutant row of release 2.0
+  (`xrf_chip_125:mutants`). The bench is no longer locked and has five
+  new tests; whether the grade now meets its bar is the open mutant
+  check of r20, and the row goes when nothing fails under it.
 
 Open, outside the sign-off checks:
 
@@ -126,8 +138,9 @@ Open, outside the sign-off checks:
   top cell can meet it without a short or a spacing error
   (`runs/r13_release.rst`). Bond-pad overlaps of 2.5 and 3.0 um failed
   before r12.
-- Four mutants of the all-modules draw and one of the control draw survive,
-  within both bars. Each is read in `tb/README.rst`: a bank-ownership term
+- On release 2.0 (r19), four mutants of the all-modules draw and one of
+  the control draw survived, within both bars; the draw of the 3.0 RTL
+  has not been judged. Each r19 survivor is read in `tb/README.rst`: a bank-ownership term
   that changes no decision, an add operand taken while the add stage is
   empty, a time compare in lane 0 that only moves a late event's share
   between its record and a correction (5 core cycles over the twelve
