@@ -93,7 +93,7 @@ Sign-off
 ``signoff run signoff/xrf_chip.toml --record -j 5`` and the same for
 ``xrf_chip_125`` started side by side at 06:02 in two clones of commit
 ``ddb42ed`` sharing the build. Beside them ran the Verilator builds of the
-helpers' benches and a CI run, and each build of a bench or netlist took
+development benches and a CI run, and each build of a bench or netlist took
 45 to 70 minutes. At 08:30 the grade's run had passed lock, design, size,
 structure, placement, antenna, crossings, equivalence (4,717 s), LVS
 (22 of 22, 7,370 s) and grid; the chip's had passed the same up to
