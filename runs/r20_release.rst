@@ -94,10 +94,12 @@ Sign-off
 ``xrf_chip_125`` started side by side at 06:02 in two clones of commit
 ``ddb42ed`` sharing the build. Beside them ran the Verilator builds of the
 development benches and a CI run, and each build of a bench or netlist took
-45 to 70 minutes. At 08:30 the grade's run had passed lock, design, size,
+45 to 70 minutes. At 08:48 the grade's run had passed lock, design, size,
 structure, placement, antenna, crossings, equivalence (4,717 s), LVS
-(22 of 22, 7,370 s) and grid; the chip's had passed the same up to
-crossings. Their timing reports, read before the verdict, list no
+(22 of 22, 7,370 s), grid, DRC (3 of 3, 9,015 s), parasitics, electrical
+(37 of 37), corners and slack (84 of 84 items at 8 ns); the chip's had
+passed the same up to crossings. The grade's bench run ``test=workload``
+printed ``FIGURE retire_cycles 8194`` and ``FIGURE event_cycles 10.00``. Their timing reports, read before the verdict, list no
 violated path in any mode or corner:
 
 ==================  ===========  ===========

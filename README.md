@@ -59,9 +59,9 @@ its own checks. Where the chip and the grade differ, both are given as
 | Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | no verdict yet: the sign-off runs of r20 had not ended at this commit. Their timing reports, read before the verdict, list no violated path: worst listed setup at the slow corner +2.017 ns (func, 10 ns) and +0.077 ns (func and bist, 8 ns), shift +7.342 ns, capture +9.084 ns; the flow's own timing at 8 ns closed with +0.11 ns setup | r20 |
 | Hold, every mode | 50 ps | no verdict yet; the timing reports list no violated path, worst listed hold +0.110 ns (func and bist, fast corner) and +0.084 ns (shift and capture, fast corner); not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
 | SRAM read and write | nothing between `A_DOUT` and its register; the grade's setup classes closed with margin (design specification, section 13) | no cell on any of the 384 `A_DOUT` nets (own check `read-capture`); not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
-| DRC | the kit's deck with density, no waiver | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
-| LVS | layout against the netlist | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
-| Slew, load, fanout | Liberty and SDC limits | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
+| DRC | the kit's deck with density, no waiver | sign-off `drc` passes (3 of 3) on the grade's run of the final GDS, the same file that the chip's run judges; the chip's own verdict had not come at this commit | r20 |
+| LVS | layout against the netlist | sign-off `lvs` passes, 22 of 22, on the grade's run; the chip's own verdict had not come at this commit | r20 |
+| Slew, load, fanout | Liberty and SDC limits | met at 8 ns, 37 of 37 items (sign-off `electrical`, grade); the chip's verdict had not come at this commit | r20 |
 | Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
 | Static IR drop | 2% per rail at 1.25 times the greater of shift and functional power, from the ten core supply pads | own check at 1.25 times the functional power (above shift): 165.9 mW at 100 MHz, VDD 0.83%, VSS 1.25%; 205.0 mW at 125 MHz, VDD 1.03%, VSS 1.56%; sign-off `ir` not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
 | Utilization | 56%, square core | 57.82% of a 2,872.8 um square core (cells 1.601 mm2, macros 3.170 mm2) | r20 |
@@ -109,8 +109,10 @@ Open in sign-off:
 - Release 3.0 is not signed off yet. The chip's and the grade's sign-off
   runs of r20 had not ended at this commit: lock, design, size,
   structure, placement, antenna, grid and crossings had passed at both
-  rates, and equivalence and LVS for the grade; DRC, gate-level
-  simulation, mutants, coverage, power and the record had no verdict.
+  rates, and for the grade also equivalence, LVS, DRC, parasitics,
+  electrical, corners and slack (84 of 84 items at 8 ns); the bench,
+  gate-level simulation, mutants, coverage, power, IR and the record had
+  no verdict, nor had the chip's timing, DRC and LVS.
   `runs/signoff.csv` still holds r19's figures, so the record check and
   a `--release` run need a recording run on this layout first.
 - `signoff/pending` keeps the grade's mutant row of release 2.0
