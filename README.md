@@ -56,7 +56,7 @@ its own checks. Where the chip and the grade differ, both are given as
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | no verdict yet: the sign-off runs of r20 had not ended at this commit. Their timing reports, read before the verdict, list no violated path: worst listed setup at the slow corner +2.017 ns (func, 10 ns) and +0.077 ns (func and bist, 8 ns), shift +7.342 ns, capture +9.084 ns; the flow's own timing at 8 ns closed with +0.11 ns setup | r20 |
+| Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | 125 MHz: sign-off `slack` passes, 84 of 84 items. 100 MHz: no verdict yet at this commit. The timing reports, read before the verdict, list no violated path: worst listed setup at the slow corner +2.017 ns (func, 10 ns) and +0.077 ns (func and bist, 8 ns), shift +7.342 ns, capture +9.084 ns; the flow's own timing at 8 ns closed with +0.11 ns setup | r20 |
 | Hold, every mode | 50 ps | no verdict yet; the timing reports list no violated path, worst listed hold +0.110 ns (func and bist, fast corner) and +0.084 ns (shift and capture, fast corner); not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
 | SRAM read and write | nothing between `A_DOUT` and its register; the grade's setup classes closed with margin (design specification, section 13) | no cell on any of the 384 `A_DOUT` nets (own check `read-capture`); not yet judged on this layout: the sign-off runs of r20 had not ended at this commit | r20 |
 | DRC | the kit's deck with density, no waiver | sign-off `drc` passes (3 of 3) on the grade's run of the final GDS, the same file that the chip's run judges; the chip's own verdict had not come at this commit | r20 |
