@@ -68,7 +68,7 @@
   "plusargs": [
    "+test=workload",
    "+test=late",
-   "+test=bursty",
+   "+test=bursty,sweep_drift",
    "+test=lines",
    "+test=long_line,config",
    "+test=tap",

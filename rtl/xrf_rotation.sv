@@ -66,9 +66,17 @@ module xrf_rotation
     LINE_RETIRE = 2'd3
   } line_state_t;
 
-  // Cycles after each sweep before the next one or the end of the line, so
-  // that shares already past the lookup have become corrections or drops.
+  // Cycles after each sweep before a skip or the end of the line, so that
+  // shares already past the lookup have become corrections or drops.
   localparam logic [3:0] SETTLE_CYCLES = 4'd15;
+
+  // Cycles after each sweep or skip before the next sweep, so that the
+  // horizon test has been made against the new pixel's crossing. The next
+  // sweep does not wait for the settle cycles: sweeps must follow each
+  // other within the 8 cycles that a record of 8,192 sweep cycles leaves
+  // at the shortest dwell, and a correction that comes later leaves after
+  // the next record.
+  localparam logic [1:0] SWEEP_GAP = 2'd2;
 
   function automatic logic [1:0] next_bank(input logic [1:0] bank);
     return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
@@ -100,6 +108,7 @@ module xrf_rotation
   logic [1:0]       sweep_lane_count;
   logic [BIN_W-1:0] sweep_bin_count;
   logic [3:0]       settle;
+  logic [1:0]       gap;
   logic             horizon_ok;
 
   // -------------------------------------------------------------------------
@@ -164,12 +173,12 @@ module xrf_rotation
   assign sweep_end = sweeping && !sweep_phase && (sweep_lane_count == 2'd3) && (sweep_bin_count == '1);
 
   assign retire_due     = (line_state == LINE_RUN || line_state == LINE_RETIRE) && !sweeping
-                          && (settle == '0) && (retire_next < retire_limit);
+                          && (retire_next < retire_limit);
   assign retire_owned   = (bank_pixel[retire_bank] == retire_next[PIX_W-1:0]) && (bank_state[retire_bank] != BANK_FREE);
   assign retire_waiting = bank_pend[retire_bank] && (bank_next[retire_bank] == retire_next[PIX_W-1:0]);
-  assign sweep_begin    = retire_due && retire_owned && (bank_state[retire_bank] == BANK_RETIRING)
+  assign sweep_begin    = retire_due && (gap == '0) && retire_owned && (bank_state[retire_bank] == BANK_RETIRING)
                           && corr_empty && (flush_mode || horizon_ok);
-  assign sweep_skip     = retire_due && !retire_owned && !retire_waiting;
+  assign sweep_skip     = retire_due && (settle == '0) && !retire_owned && !retire_waiting;
 
   assign line_complete = (line_state == LINE_RETIRE) && !sweeping && (settle == '0)
                          && (retire_next >= retire_limit) && corr_empty
@@ -414,6 +423,7 @@ module xrf_rotation
       sweep_lane_count <= '0;
       sweep_bin_count  <= '0;
       settle           <= '0;
+      gap              <= '0;
       sweep_valid      <= 1'b0;
       sweep_lane       <= '0;
       sweep_bank       <= '0;
@@ -429,6 +439,9 @@ module xrf_rotation
       if (settle != '0) begin
         settle <= settle - 1'b1;
       end
+      if (gap != '0) begin
+        gap <= gap - 1'b1;
+      end
 
       if (map_start || line_complete) begin
         retire_next <= '0;
@@ -443,6 +456,7 @@ module xrf_rotation
         retire_next <= retire_next + 1'b1;
         retire_bank <= next_bank(retire_bank);
         settle      <= 4'd2;
+        gap         <= SWEEP_GAP;
       end else if (sweeping) begin
         sweep_phase <= !sweep_phase;
         if (!sweep_phase) begin
@@ -459,6 +473,7 @@ module xrf_rotation
           retire_next <= retire_next + 1'b1;
           retire_bank <= next_bank(retire_bank);
           settle      <= SETTLE_CYCLES;
+          gap         <= SWEEP_GAP;
         end
       end
     end

@@ -1667,6 +1667,7 @@ module xrf_tb;
           "long_line":        watchdog_us += 13000;
           "double_cross":     watchdog_us += 3000;
           "correction_burst": watchdog_us += 1500;
+          "sweep_drift":      watchdog_us += 6000;
           default:            watchdog_us += 4000;
         endcase
       end
@@ -1855,6 +1856,42 @@ module xrf_tb;
     config_write(ADDR_SPAN, span);
     config_write(ADDR_ENC_LATENCY, latency);
     sys_wait(8 * interval);
+  endtask
+
+  // Sections 6.1 and 6.2 of the design specification and 6.3 of the
+  // interface specification: at the shortest dwell, with every lane at the
+  // full rate, no count is lost. Unlike test=workload, whose line has four
+  // pixels, this one keeps the stage at the shortest dwell for a line of
+  // +drift_pixels pixels (32 unless given), so that the sweeps must keep
+  // pace with the crossings for many pixels in a row. +drift_dwell_core
+  // sets another dwell in core cycles. Release 3.0 fails it (tb/README.rst).
+  task automatic test_sweep_drift();
+    snapshot_t counts;
+    int pixels;
+    int dwell;
+    pixels = 32;
+    dwell  = shortest_dwell();
+    void'($value$plusargs("drift_pixels=%d", pixels));
+    if ($value$plusargs("drift_dwell_core=%d", dwell)) begin
+      dwell = core_to_sys(dwell);
+    end
+    note($sformatf("%0d pixels, dwell %0d sys cycles", pixels, dwell));
+    bring_up();
+    stage_place(-384);
+    standard_setup(pixels, 8, 6, 16);
+    config_write(ADDR_ENC_INTERVAL, enc_interval);
+    lanes_set(GEN_FULL, 4, 24, 0, 0);
+    sys_wait(200);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    sys_wait(100);
+    stage_move_to((pixels + 1) * 256, 256, dwell);
+    lanes_stop();
+    wait_us(3.0);
+    snapshot_all(counts);
+    wait_records(pixels, 400);
+    check_status_bits(32'h1F07, 32'h0004, "map done");
+    check_corrected(counts);
+    report_figures();
   endtask
 
   task automatic test_workload();
@@ -3723,6 +3760,7 @@ module xrf_tb;
         "double_cross":     test_double_cross();
         "correction_burst": test_correction_burst();
         "bist_handshake":   test_bist_handshake();
+        "sweep_drift":      test_sweep_drift();
         default: begin
           fail($sformatf("unknown test %s", test_name));
         end
