@@ -292,8 +292,8 @@ sample tags, the held lane and the sweeps, the correction queue of 32 with
 drops, and the BIST handshake) were worked through in the same way by a
 reader of the requirements and the specifications alone, with a cycle
 model of one lane for the sweep timing. The cases found are listed below.
-Cases 22 and 23 are read from that model and the documents only; no chip
-simulation has shown or cleared them yet.
+Case 22 was then run in the chip simulation, which found a different cause
+from the cycle model's; case 23 is read from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -306,31 +306,34 @@ simulation has shown or cleared them yet.
      - Covered by
    * - 22
      - At the shortest dwell with every lane at the full rate (encoder
-       interval 16, ``SPAN`` 8 sys cycles), the events with a share for
-       the pixel that waits for a bank include some stamped just before
-       the crossing sample. Once the bank is free, the lane's horizon
-       passes that crossing only after those events have been
-       interpolated, so the next sweep starts about 17 cycles after the
-       previous one ends, against 6 spare cycles a pixel. In the cycle
-       model the sweeps fall further behind at every pixel, and after
-       about 28 pixels the FIFOs overflow. The same happened under the
-       previous rule, which reported the held stamp as the horizon.
+       interval 16, ``SPAN`` 8 sys cycles), the sweeps fall behind the
+       crossings at every pixel until the lane FIFOs overflow. The cycle
+       model put this down to held events drained after the bank is
+       freed. In simulation the records came 8,207 core cycles apart: each
+       sweep waited 15 settle cycles after the one before, on top of its
+       8,192 cycles, against a dwell of 8,200. Events were lost from
+       pixel 15 at 10 ns and pixel 19 at 8 ns, and the same with the
+       RTL of release 2.0.
      - high
-     - Open. Proposed: a lane stops delaying the sweep of pixel ``c``
-       once it has issued or holds an event that is not late with
-       ``p >= c + 1`` and its newest stamp less ``SPAN`` has passed the
-       crossing. Not built in this release.
-     - a workload of 100 pixels or more at the shortest dwell with every
-       lane at the full rate (not yet written)
+     - The next sweep waits 2 cycles, for the horizon test against the new
+       pixel's crossing; the 15 settle cycles stay before a skip and the
+       end of a line (design specification, section 6.1). Records then
+       leave back to back at the shortest dwell.
+     - ``test=sweep_drift`` (32 pixels at the shortest dwell; also run
+       with 150)
    * - 23
      - A late share that becomes a correction between the start of a
        sweep and the start of its pixel record could leave the queue
        ahead of that record, if the record waits for an empty queue.
      - medium
-     - Open: the order of a correction made in the first cycles of a
-       sweep against its own record is not yet checked.
-     - a directed test that times a late event for lane 0 bin 0 into the
-       first cycles of a sweep (not yet written)
+     - None needed, read from the RTL and not simulated: the header is
+       pending in ``xrf_output`` from the second cycle of the sweep, and
+       from then on the serializer sends no correction before the record.
+       A correction of the pixel being swept needs a bin already swept;
+       the first read is issued in that same cycle, and a correction of
+       its bin reaches the queue three cycles later.
+     - no directed test; the bench fails any correction seen before its
+       pixel record
    * - 24
      - Line membership taken from the later sample of an event's pair
        would admit an event stamped between the last sample of the

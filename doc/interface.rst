@@ -393,7 +393,8 @@ An event share for pixel ``q`` is:
 6.4 Retiring
 ------------
 
-A retiring pixel is swept once the pixel before it has been swept, the
+A retiring pixel is swept once the pixel before it has been swept (its
+sweep can start 2 core cycles after the previous sweep ends), the
 correction queue is empty, and every lane's release horizon (7.1) has
 passed the crossing time (the stamp of the sample that crossed the centre
 after the pixel, ``c+1`` for pixel ``c``). A lane that holds an event for a

@@ -591,6 +591,16 @@ A pixel record is 8,194 cycles on the output bus (one header word and
 shortest dwell of 82 us is 8,200 core cycles, so 6 cycles a pixel are
 left for correction records.
 
+Sweeps therefore follow each other with a gap of only a few cycles: the
+next sweep can start 2 cycles after the previous one ends, and records
+then leave back to back, 8,194 cycles apart. The 15 cycles that let
+shares past the bank lookup become corrections or drops are kept only
+before a skipped pixel and at the end of a line. If every sweep waited
+them, the sweeps would be 8,207 cycles apart, 7 more than the shortest
+dwell; the sweeps would fall behind by 7 cycles a pixel, and at the full
+input rate the lane FIFOs would overflow after about 15 pixels
+(``test=sweep_drift`` shows this on the RTL of that rule).
+
 6.2 Longest encoder interval at the full input rate
 ---------------------------------------------------
 

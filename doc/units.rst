@@ -210,7 +210,12 @@ A sweep waits until every lane's ``lane_horizon`` is at or after the
 crossing time (modular), or the lane's ``lane_held`` is high. ``lane_held``
 is registered in step with ``lane_horizon`` and is high while the
 accumulator holds an event for a pending bank. Such a lane delays no
-sweep (interface specification, section 6.4).
+sweep (interface specification, section 6.4). A sweep can start 2 cycles
+after the previous sweep or skip ends, once the horizon test has been made
+against the new pixel's crossing time. A skip and the end of a line wait
+15 cycles after a sweep, so that every share past the bank lookup has
+become an update, a correction or a drop, and a correction carries the
+number of its own line.
 
 6 Output
 ========
