@@ -47,6 +47,12 @@ clock_tree_synthesis \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
+# Long clock wires are buffered before the taps are padded, so that the
+# padding balances those buffers too. Repaired after the padding, a long
+# stripe took buffers that made every tap below it 0.7 ns late.
+repair_clock_nets
+detailed_placement
+
 pad_taps $core_taps
 pad_taps $sys_taps
 balance_test_trees $core_taps $sys_taps
@@ -184,8 +190,6 @@ detailed_placement
 # Timing repair and legalization
 # ===========================================================================
 
-repair_clock_nets
-detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -174,24 +174,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr next $needed
 }
 
-# No chain ends on a synchronizer's first stage
+# No chain ends on a synchronizer's first stage, and none hands over to a
+# lockup latch from one: the latch's data input would be a second load of
+# the first stage. Such a stage changes places with the nearest earlier
+# flip-flop of its own run on the same tree.
+proc ends_run {members index} {
+  if {$index == [llength $members] - 1} {
+    return 1
+  }
+  set flop [lindex $members $index]
+  set next [lindex $members [expr {$index + 1}]]
+  return [expr {[lindex $next 2] ne [lindex $flop 2] && ![lindex $flop 3]}]
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set last [expr {[llength $members] - 1}]
-  if {[is_first_sync_stage [lindex $members $last 1]]} {
+  for {set last 0} {$last < [llength $members]} {incr last} {
+    set flop [lindex $members $last]
+    if {![is_first_sync_stage [lindex $flop 1]] || ![ends_run $members $last]} {
+      continue
+    }
+    set swapped 0
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {![is_first_sync_stage [lindex $candidate 1]] && [lindex $candidate 2] eq [lindex $members $last 2]} {
+      if {[lindex $candidate 2] ne [lindex $flop 2] || [lindex $candidate 3] != [lindex $flop 3]} {
+        break
+      }
+      if {![is_first_sync_stage [lindex $candidate 1]]} {
         lset members $last $candidate
-        lset members $index [lindex [lindex $chains $chain] $last]
+        lset members $index $flop
+        set swapped 1
         break
       }
     }
-    if {[is_first_sync_stage [lindex $members end 1]]} {
-      error "scan_stitch: chain $chain can only end on a synchronizer"
+    if {!$swapped} {
+      error "scan_stitch: chain $chain can only leave the tree of [lindex $flop 1] on a synchronizer"
     }
-    lset chains $chain $members
   }
+  lset chains $chain $members
 }
 
 set ordered [concat {*}$chains]
