@@ -47,12 +47,6 @@ clock_tree_synthesis \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
-# Long clock wires are buffered before the taps are padded, so that the
-# padding balances those buffers too. Repaired after the padding, a long
-# stripe took buffers that made every tap below it 0.7 ns late.
-repair_clock_nets
-detailed_placement
-
 pad_taps $core_taps
 pad_taps $sys_taps
 balance_test_trees $core_taps $sys_taps
@@ -190,6 +184,33 @@ detailed_placement
 # Timing repair and legalization
 # ===========================================================================
 
+# The trunk's stripes, arms, spine and root were padded to their taps'
+# arrivals above, and SRAM branches may hang from them. A long-wire buffer
+# on one of them afterwards makes every tap below it late (0.7 ns for the
+# row 4 taps, when a row 3 stripe carried two SRAM branches), so the
+# repair leaves them alone and buffers only the nets below the taps.
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(core|sys)_(trunk_root|spine|stripe_r\d+|arm_r\d+_\w+|tck_branch)(_delay_\d+)?_net$} [$net getName]]} {
+        lappend trunk_nets [$net getName]
+    }
+}
+if {[llength $trunk_nets] == 0} {
+    error "cts.tcl: no trunk nets found"
+}
+set_dont_touch [get_nets $trunk_nets]
+set trunk_loads [dict create]
+foreach name $trunk_nets {
+    dict set trunk_loads $name [llength [[$block findNet $name] getITerms]]
+}
+repair_clock_nets
+foreach name $trunk_nets {
+    if {[llength [[$block findNet $name] getITerms]] != [dict get $trunk_loads $name]} {
+        error "cts.tcl: the long-wire repair changed trunk net $name"
+    }
+}
+unset_dont_touch [get_nets $trunk_nets]
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
 detailed_placement

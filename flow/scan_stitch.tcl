@@ -54,7 +54,7 @@ proc clock_root {net} {
 }
 
 proc is_first_sync_stage {name} {
-  return [regexp {sync_meta|release_stage.?0} $name]
+  return [regexp {sync_meta|release_stage\W*0\W} $name]
 }
 
 set flops {}
