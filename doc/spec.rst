@@ -824,23 +824,23 @@ case. In the placement stage the spares are legalized, tied and routed
 with the rest, timing and hold repair see them, and every rebuild has
 them.
 
-The table below gives the spares of the release 2.0 layout (run r19), as
+The table below gives the spares of the release 3.0 layout (run r21), as
 the spare table of the hand-off lists them. Placement sets the number of
 clusters, so it moves with each layout.
 
 ================  ========  =====  ===================================================
 Region            Clusters  Cells  Largest distance from a register to a spare gate
 ================  ========  =====  ===================================================
-lane0             15        226    333 um
-lane1             13        194    373 um
-lane2             17        256    396 um
-lane3             14        210    411 um
-rotation_output   16        240    353 um
-north             13        194    334 um
+lane0             13        196    377 um
+lane1             16        240    380 um
+lane2             17        254    389 um
+lane3             13        196    402 um
+rotation_output   15        224    342 um
+north             12        180    375 um
 ================  ========  =====  ===================================================
 
-The 1,320 spare cells are 1.52% of the 86,965 logic instances and take
-13,971 um2, 0.17% of the core. The metal-only fix procedure and its spare
+The 1,290 spare cells are 1.41% of the 91,288 logic instances and take
+13,653 um2, 0.17% of the core. The metal-only fix procedure and its spare
 table are described in the integration notes (section 9).
 
 8 Power
