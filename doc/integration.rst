@@ -743,8 +743,8 @@ figure recorded since.
 ============================
 
 The chip departs from its standards and plan, or leaves work open, in the
-items below. The last column gives the figure of release run r19
-(release 2.0), or says that the item was not analysed.
+items below. The last column gives the figure of release run r21
+(release 3.0), or says that the item was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -786,9 +786,9 @@ items below. The last column gives the figure of release run r19
        1.485 mm2 of standard cells at sign-off (r10). The core grew to
        2,872.8 um and the die to 3,600 um a side, from the planned
        2,640 um and about 3,360 um.
-     - 69,269 cells after synthesis, 87,001 instances routed with the
-       spares, the pad ring and bond pads, 1.539 mm2 of standard cells
-       (57.06% utilization)
+     - 71,509 cells after synthesis, 91,539 instances routed with the
+       spares, the pad ring and bond pads (fill and decap cells left
+       out), 1.604 mm2 of standard cells (57.85% utilization)
    * - 6
      - Sign-off items open at release: the grade's mutant bar. Four
        mutants of the all-modules draw and one of the control draw survive
@@ -836,7 +836,7 @@ items below. The last column gives the figure of release run r19
      - No ATPG patterns or fault coverage figure
      - The chains are checked only by a shift simulation of the final
        netlist
-     - shift of all 8 chains passes (r19)
+     - shift of all 8 chains passes
    * - 12
      - The 125 MHz grade is sorted by BIST at 125 MHz and the functional
        patterns at 8 ns (section 7.4); scan shift and capture run at
