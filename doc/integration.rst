@@ -354,8 +354,16 @@ never change during a map.
      - write ``CONTROL`` (0x01) with ``clear_counters`` (bit 3)
      - counters, their copies and the sticky flags are zero
    * - 6
-     - write ``CONTROL`` with ``run`` (bit 0)
-     - the map starts at line 0 and waits for the stage (ARMED)
+     - Sign-off items open at release: the grade's mutant bar, judged on
+       release 2.0 (25 of 30 at 8 ns, bar 26) and not yet on release 3.0.
+       At 10 ns four mutants of the all-modules draw and one of the
+       control draw survive, within both bars.
+     - Each survivor is read in the testbench notes as equivalent or as
+       changing only what the interface specification leaves free
+     - the sign-off runs of r21 had passed every check that had ended,
+       slack 84 of 84 at both rates, LVS 22 of 22, the grade's DRC 3 of
+       3; mutants 26 of 30 and 19 of 20 at 10 ns (CI); see the README for
+       the checks still open
    * - 7
      - write ``CONTROL`` with ``snapshot`` (bit 2), with ``run`` (bit 0)
        kept at 1 while a map runs (0x5), wait for ``snapshot_busy``
@@ -776,10 +784,11 @@ items below. The last column gives the figure of release run r21
      - Output load of 5 pF above the 16 mA pad's Liberty
        ``max_capacitance`` (2.10 pF slow, 4.21 pF typical)
      - Accepted inside the pad's delay tables, which extend to 15 pF
-     - worst output setup slack +2.152 ns at 100 MHz (``spi_miso``,
-       slow corner) and +0.377 ns at 125 MHz (``out_data[15]`` against
-       ``out_clk``), worst output hold +0.282 ns (``out_data[9]``, fast
-       corner), functional mode
+     - release 2.0 (r19): worst output setup slack +2.152 ns at 100 MHz
+       (``spi_miso``, slow corner) and +0.377 ns at 125 MHz
+       (``out_data[15]`` against ``out_clk``), worst output hold
+       +0.282 ns (``out_data[9]``, fast corner), functional mode; in r21
+       sign-off timing passes at both rates with these loads
    * - 5
      - Cell count above the estimate of about 31,000 instances
      - 67,209 cells after the first area pass (r01), 68,382 cells and

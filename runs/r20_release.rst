@@ -118,3 +118,6 @@ so ``runs/signoff.csv`` still holds the figures of r19, and a
 ``d15e588`` (snapshot timing and chained-run state) came after the clone,
 so these runs judged the bench of ``ddb42ed``; both pass all twelve runs
 at both rates in the simulator.
+
+The layout of this run was not signed off. Run r21 replaced it, with one
+more RTL change (the gap between sweeps) and two flow changes.
