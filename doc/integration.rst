@@ -354,16 +354,8 @@ never change during a map.
      - write ``CONTROL`` (0x01) with ``clear_counters`` (bit 3)
      - counters, their copies and the sticky flags are zero
    * - 6
-     - Sign-off items open at release: the grade's mutant bar, judged on
-       release 2.0 (25 of 30 at 8 ns, bar 26) and not yet on release 3.0.
-       At 10 ns four mutants of the all-modules draw and one of the
-       control draw survive, within both bars.
-     - Each survivor is read in the testbench notes as equivalent or as
-       changing only what the interface specification leaves free
-     - the sign-off runs of r21 had passed every check that had ended,
-       slack 84 of 84 at both rates, LVS 22 of 22, the grade's DRC 3 of
-       3; mutants 26 of 30 and 19 of 20 at 10 ns (CI); see the README for
-       the checks still open
+     - write ``CONTROL`` with ``run`` (bit 0)
+     - the map starts at line 0 and waits for the stage (ARMED)
    * - 7
      - write ``CONTROL`` with ``snapshot`` (bit 2), with ``run`` (bit 0)
        kept at 1 while a map runs (0x5), wait for ``snapshot_busy``
@@ -804,11 +796,9 @@ items below. The last column gives the figure of release run r21
        at 100 MHz, within both bars, and a fifth at 125 MHz.
      - Each survivor is read in the testbench notes as equivalent or as
        changing only what the interface specification leaves free
-     - ``SIGNOFF PASS xrf_chip``, 30 checks, mutants 26 of 30 and 19 of
-       20; the grade ``xrf_chip_125`` passes 28 of 30 checks, with
-       mutants 25 of 30 at 8 ns (bar 26) pending and its record completed
-       since; the metal-only fix ``SIGNOFF PASS xrf_chip_eco``, 31
-       checks, and at 8 ns 30 of 31 with the same record figure missing
+     - ``SIGNOFF PASS xrf_chip``, 29 checks, mutants 26 of 30 and 19 of
+       20; the grade ``xrf_chip_125`` passes 28 checks, with mutants 25
+       of 30 at 8 ns (bar 26) pending, as in release 2.0
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to

@@ -113,16 +113,33 @@ Sign-off
 The Verilator builds of the bench and the netlists took 50 to 65 minutes
 each, and the DRC and LVS waited for free slots behind them.
 
-At 20:00 neither run had printed its verdict. Every check that had ended
-had passed, at both rates: lock, design, size (2 of 2), structure (7 of
-7), antenna, placement, equivalence (6 of 6, 330 s), crossings (20 of
-20), grid (11 of 11), LVS (22 of 22; 7,598 s for the grade, 10,729 s for
-the chip), parasitics, electrical (37 of 37), corners (18 of 18), slack
-(84 of 84), routing, power, macros, rtl, IR (2 of 2), coverage,
-exceptions, clocks (32 of 32), constrained (33 of 33) and sdc (40 of 40),
-the chip's bench (17 of 17) and the grade's DRC (3 of 3, 11,865 s).
-Gate-level simulation, the mutants, levels, goals, faults, the record,
-the grade's bench and the chip's DRC were still running.
+The chip's run ended with ``SIGNOFF PASS xrf_chip: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` (13,965 s), and the
+grade's with ``SIGNOFF OPEN xrf_chip_125 (not signed off): 28 passed;
+open: mutants`` (14,587 s). Both wrote their figures to
+``runs/signoff.csv`` (15 for the chip, 16 for the grade), merged here
+from the two clones.
+
+At both rates lock, design, size (2 of 2), structure (7 of 7), antenna,
+placement, equivalence (6 of 6, 330 s; 135 of 48,885 compare points rest
+on 20,000 random cycles), crossings (20 of 20), grid (11 of 11), LVS (22
+of 22), parasitics, electrical (37 of 37), corners (18 of 18), slack (84
+of 84), routing, power, macros, rtl, IR (2 of 2), coverage (3 of 3),
+exceptions, clocks (32 of 32), constrained (33 of 33), sdc (40 of 40),
+DRC (3 of 3), bench (17 of 17), gate-level simulation (24 of 24) and
+goals passed.
+
+Mutants: at 10 ns 26 of 30 over all modules and 19 of 20 in control, the
+five survivors of release 2.0. At 8 ns 25 of 30 and 19 of 20: the
+all-modules bar of 26 is missed, as in release 2.0, by the SPI snapshot
+acknowledge's synchronizer output stuck at 0 (``rtl/xrf_spi.sv:558``,
+survivor 10). The grade's row in ``signoff/pending`` stays.
+
+Figures recorded: 71,479 cells (sign-off's count of the synthesis
+netlist), cell area 1.604 mm2, wire length 6.08 m, power 86.9 mW at
+10 ns and 105.2 mW at 8 ns, setup slack +2.071 ns (10 ns) and +0.139 ns
+(8 ns), hold +0.089 ns, 186,478 timed endpoints, 24 exceptions over
+2,496 endpoints, 8,194 retire cycles, 8 and 10 event cycles.
 
 The timing reports list no violated path in any mode or corner:
 

@@ -32,6 +32,6 @@ r19    sign-off     +2.100      --         +0.101     0          0           69,
 r19    grade 8 ns   +0.160      --         +0.101     0          0           69,269  1.539
 r20    flow 8 ns    +0.11       0          +0.12      0          --          71,515  1.601
 r21    flow 8 ns    +0.13       0          +0.12      0          --          71,509  1.604
-r21    sign-off     +2.079      --         +0.089     0          --          71,509  1.604
+r21    sign-off     +2.079      --         +0.089     0          0           71,509  1.604
 r21    grade 8 ns   +0.139      --         +0.089     0          0           71,509  1.604
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================

@@ -34,7 +34,11 @@ the chip testbench that fails on release 2.0 and passes now at both rates
 rules.
 
 A fresh clone built the layout at 8 ns with `make handoff THREADS=8`, and
-every own check passed on it. The sign-off command ran on the chip (`xrf_chip`) and the grade (`xrf_chip_125`) side by side with `--record` from 16:14; at 20:00 every check that had ended had passed at both rates, while gate-level simulation, the mutants, the chip's DRC and the record were still running (below). The layout of run r20
+every own check passed on it. The sign-off command ran on the chip and the grade side by side with
+`--record`: **`SIGNOFF PASS xrf_chip`** (29 checks passed) at 100 MHz, and
+`SIGNOFF OPEN xrf_chip_125` at 125 MHz, where 28 checks passed and the
+mutant bar stays open (25 of 30 caught at 8 ns, bar 26; below). Both runs
+recorded their figures in `runs/signoff.csv`. The layout of run r20
 had the first five mends only; it was not signed off and is not released.
 The metal-only fix of release 2.0 (`eco/`, `scripts/metal_fix.mk`,
 `signoff/xrf_chip_eco*.toml`) applies to revision 1 and runs at commit
@@ -61,7 +65,7 @@ Where the chip and the grade differ, both are given as 100 MHz / 125 MHz.
 | Setup, every mode | 100 MHz / 125 MHz core, 50 MHz sys, 20 MHz TCK, 25 MHz scan; slow and fast corners, 5% OCV, 3% uncertainty | sign-off `slack` passes, 84 of 84 items, at both rates. Worst listed setup at the slow corner: +2.079 ns (func and bist, 10 ns), +0.139 ns (func and bist, 8 ns), +2.071 ns (shift and capture); the flow's own timing at 8 ns closed with +0.13 ns | r21 |
 | Hold, every mode | 50 ps | sign-off `slack` passes at both rates; worst listed hold +0.089 ns (func, bist, shift and capture, fast corner) | r21 |
 | SRAM read and write | nothing between `A_DOUT` and its register; the grade's setup classes closed with margin (design specification, section 13) | no cell on any of the 384 `A_DOUT` nets (own check `read-capture`); the read and write paths are inside sign-off `slack` and `corners` (84 of 84 and 18 of 18 at both rates) | r21 |
-| DRC | the kit's deck with density, no waiver | sign-off `drc` passes (3 of 3) on the grade's run of the final GDS, the same file that the chip's run judges; the chip's own DRC had not ended at this commit | r21 |
+| DRC | the kit's deck with density, no waiver | sign-off `drc` passes (3 of 3) at both rates; the kit's extra rules are left out at this size, and 1,056 Pad.fR markers inside the pad cells are not counted (below) | r21 |
 | LVS | layout against the netlist | sign-off `lvs` passes, 22 of 22, at both rates | r21 |
 | Slew, load, fanout | Liberty and SDC limits | met at both rates, 37 of 37 items (sign-off `electrical`) | r21 |
 | Port budgets | lane, encoder, SPI 9/2 ns; SPI out 10 ns; output bus 4 ns to `out_clk`; JTAG 20/22 ns; tester 2 to 10 ns | every budget is an input or output delay of the mode constraints, and sign-off `slack` passes with them at both rates | r21 |
@@ -77,7 +81,7 @@ Where the chip and the grade differ, both are given as 100 MHz / 125 MHz.
 | Retire time | at most 8,200 cycles a pixel (82 us / 65.6 us) | 8,194 cycles a record (bench figure at both rates, CI run of `d9c164f`), and `test=sweep_drift` keeps pace at the shortest dwell over 32 pixels at both rates | r21 |
 | Event rate | one event each 80 ns: at most 8 / 10 core cycles | 8.00 core cycles at 10 ns and 10.00 at 8 ns (bench figures, CI run of `d9c164f`) | r21 |
 | Coverage | 90% of lines and branches | 98.0% of lines and 95.2% of branches (CI run of `d9c164f`, 10 ns) | r21 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30 and 19 of 20 at 10 ns (CI run of `d9c164f`); the grade's draw at 8 ns had not ended at this commit | r21 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 100 MHz: sign-off `mutants` passes, 26 of 30 and 19 of 20. 125 MHz: 25 of 30 (bar 26, open in `signoff/pending`) and 19 of 20; the one more survivor at 8 ns is the SPI snapshot acknowledge held low (`rtl/xrf_spi.sv:558`) | r21 |
 | TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r21 |
 | Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes at both rates; the kit's deck without diode credit was not run on this layout (0 markers on release 1.3's) | r21; r15 |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.527 ns (own check `crossing-windows`) | r21 |
@@ -111,19 +115,18 @@ and 19 of 20, the five survivors of release 2.0) at 10 ns.
 
 Open in sign-off:
 
-- Release 3.0 is not signed off yet: no run has printed its verdict.
-  In the runs of r21 (`runs/r21_release.rst`) every check that had ended
-  by 20:00 passed, at both rates: lock, design, size, structure, antenna,
-  placement, equivalence, crossings, grid, LVS, parasitics, electrical,
-  corners, slack (84 of 84), routing, power, macros, rtl, IR, coverage,
-  exceptions, clocks, constrained and sdc, the chip's bench and the
-  grade's DRC. Gate-level simulation, the mutants, the grade's bench, the
-  chip's DRC, levels, goals, faults and the record had not ended. `runs/signoff.csv` still holds
-  r19's figures until a recording run ends, and a `--release` run needs
-  that first.
-- `signoff/pending` keeps the grade's mutant row of release 2.0
-  (`xrf_chip_125:mutants`) until the grade's mutant check of this RTL has
-  ended; the chip's draw at 10 ns passes (CI).
+- The 100 MHz chip is signed off: `SIGNOFF PASS xrf_chip` in run r21,
+  29 checks passed, the figures recorded in `runs/signoff.csv`.
+- The 125 MHz grade is not: `SIGNOFF OPEN xrf_chip_125`, 28 checks passed
+  (slack 84 of 84, DRC 3 of 3, LVS 22 of 22, gate-level simulation 24 of
+  24, bench 17 of 17, coverage) and its mutant bar open: 25 of 30 mutants
+  caught over all modules at 8 ns against a bar of 26 (`signoff/pending`,
+  `xrf_chip_125:mutants`). The sixth survivor is the SPI snapshot
+  acknowledge's synchronizer output stuck low (`rtl/xrf_spi.sv:558`),
+  which the bench catches at 10 ns and not at 8 ns; the bench is no
+  longer locked, and a test aimed at it has not been written yet.
+- No `--release` run was made: the grade's pending row keeps it from
+  passing.
 
 Open, outside the sign-off checks:
 
