@@ -877,10 +877,3 @@ items below. The last column gives the figure of release run r21
      - Stamps are 20 bits and compare in order only within 2^19 sys
        cycles (design specification, section 6.4)
      - none
-   * - 18
-     - At the shortest dwell with every lane at the full input rate, the
-       sweeps may fall behind by a few cycles a pixel until a FIFO
-       overflows (design review, case 22)
-     - Read from a cycle model of one lane, not shown in simulation; a
-       longer dwell or a lower ``SPAN`` and rate avoid it
-     - not analysed in the chip simulation

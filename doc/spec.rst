@@ -644,9 +644,15 @@ sample's arrival at the lanes to the first sweep read. Measured at the
 pins, the time from the ``clk_sys`` edge that completes the sample stamped
 ``SPAN`` or more after a crossing to the first half-word of that pixel's
 record is 50 to 51 core cycles at both rates, when no earlier record or
-correction delays it and that sample crosses no centre itself; each
-centre that it crosses adds about 2 core cycles (52 to 56 cycles were
-measured for one to three). With an encoder
+correction delays it, that sample crosses no centre itself and it
+releases no event stamped before the crossing. Each centre that it
+crosses adds about 2 core cycles (52 to 56 were measured for one to
+three). An event stamped before the crossing that only that sample
+releases from the window adds about 10 core cycles (60 to 61 were
+measured), since the lane adds it to the pixel before the sweep starts;
+``P`` leaves it out, because at the full input rate, on which the bound
+rests, the full window has released such events before the sample
+arrives. With an encoder
 whose own latency and transfer take 4 sys cycles (80 ns), ``L`` is 430 ns
 and the longest interval at long dwells is 530 ns (26 sys cycles). The reset value of
 ``SPAN`` (64 sys cycles, 1,280 ns) fills the whole buffer alone, so the
