@@ -72,7 +72,7 @@
    "+test=lines",
    "+test=long_line,config",
    "+test=tap",
-   "+test=errors",
+   "+test=errors,snapshot_cut",
    "+test=resets",
    "+test=model,double_cross,correction_burst,slow_events,bist_handshake",
    "+test=resets +seed=3",

@@ -604,7 +604,9 @@ two successive encoder words are more than twice ``ENC_INTERVAL`` apart.
 Every counter is 16 bits and stops at 0xFFFF. ``OUTSIDE`` counts
 dropped shares, the others count words, events or records. The counter
 registers read the copy taken by the last ``snapshot``; ``snapshot_busy``
-is high until the copy is complete (at most 40 sys cycles).
+is high until the copy is complete (at most 40 sys cycles). The counts of
+one copy agree: ``OLD`` counts no event whose word ``ACCEPT`` of the same
+copy does not count.
 ``clear_counters`` zeroes the counters, the copies and the sticky flags.
 
 9.3 Configuration

@@ -990,6 +990,17 @@ pads to domains   ``rst_n``, ``jtag_trst_n``              ``xrf_reset_sync`` in 
                                                           test mode
 ================  ======================================  =================================================
 
+The snapshot copies the sys counters at the ``clk_sys`` edge that raises
+its request, and the core counters into holding registers at the third
+``clk_core`` edge after it (16 to 27 ns later in simulation at both
+rates). The holding registers stay still while the acknowledge is high,
+and the sys side takes them over once it sees the acknowledge. An event
+reaches ``OLD`` 6 core cycles after the ``clk_sys`` edge that accepts its
+word at the earliest (48 to 52 ns at 8 ns, 63 to 67 ns at 10 ns), so the
+core counters of a copy count no event that its ``ACCEPT`` leaves out
+(interface specification, section 9.2), with 4 core cycles to spare in
+those simulations.
+
 The lane, encoder and SPI inputs are synchronous to ``clk_sys`` at the
 pins (section 5.7) and are captured without a synchronizer.
 

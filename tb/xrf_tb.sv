@@ -1894,6 +1894,82 @@ module xrf_tb;
     report_figures();
   endtask
 
+  // Interface specification, section 9.2: the copies of one snapshot agree.
+  // Every lane receives words back to back, one every 4 sys cycles, stamped
+  // 4,000 sys cycles before they arrive, so that each is OLD. The lanes start
+  // one sys cycle apart, so some lane completes a word at every sys edge.
+  // Snapshots are written while the words flow, each one sys cycle later
+  // against the words than the one before. No copy may count an event in
+  // OLD whose word ACCEPT of the same copy does not count. After the words
+  // the counters are read exactly against the model.
+  localparam int CUT_WORDS     = 6500;
+  localparam int CUT_SNAPSHOTS = 6;
+
+  task automatic test_snapshot_cut();
+    snapshot_t counts;
+    int        inconsistent;
+    bring_up();
+    stage_place(-384);
+    standard_setup(4, 16, 6, 32);
+    sys_wait(200);
+    control_write(1'b1, 1'b0, 1'b0, 1'b0);
+    inconsistent = 0;
+    fork
+      scan_line(256, 0, 500, shortest_dwell(), 5 * 16);
+      begin
+        sys_wait(3000);
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int k = 0; k < CUT_WORDS; k++) begin
+            word_plan_t plan;
+            plan         = fixed_word(1000 + k % 2000, (k == 0) ? lane + 1 : 0, 0);
+            plan.latency = 4000;
+            lane_queue[lane].push_back(plan);
+          end
+        end
+        sys_wait(20);
+        for (int s = 0; s < CUT_SNAPSHOTS; s++) begin
+          int status;
+          control_write(1'b1, 1'b0, 1'b1, 1'b0);
+          sys_wait(40);
+          read_status(status);
+          if (status[STATUS_SNAPSHOT_BUSY]) begin
+            fail("snapshot_busy high more than 40 sys cycles after the snapshot write");
+          end
+          for (int lane = 0; lane < LANES; lane++) begin
+            int count_a;
+            int count_c;
+            int accept;
+            int old;
+            spi_read(ADDR_COUNT_BASE + 4 * lane + 0, count_a);
+            spi_read(ADDR_COUNT_BASE + 4 * lane + 2, count_c);
+            accept = (count_a >> 16) & 16'hFFFF;
+            old    = (count_c >> 16) & 16'hFFFF;
+            if (old > accept) begin
+              fail($sformatf("snapshot %0d during old words: lane %0d OLD %0d above ACCEPT %0d of the same copy",
+                             s, lane, old, accept));
+              inconsistent++;
+            end
+          end
+          sys_wait(3 + s);
+        end
+        if (lane_queue[0].size() == 0) begin
+          fail("snapshot cut: the words ended before the last snapshot");
+        end
+      end
+    join
+    wait_lanes_idle();
+    wait_us(3.0);
+    snapshot_all(counts);
+    wait_records(4, 400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (counts.values[lane][CNT_ACCEPT] != CUT_WORDS || counts.values[lane][CNT_OLD] != CUT_WORDS) begin
+        fail($sformatf("snapshot cut: lane %0d ACCEPT %0d OLD %0d after the words, expected %0d each", lane,
+                       counts.values[lane][CNT_ACCEPT], counts.values[lane][CNT_OLD], CUT_WORDS));
+      end
+    end
+    note($sformatf("%0d snapshots during the old words, %0d with OLD above ACCEPT", CUT_SNAPSHOTS, inconsistent));
+  endtask
+
   task automatic test_workload();
     snapshot_t counts;
     bring_up();
@@ -3761,6 +3837,7 @@ module xrf_tb;
         "correction_burst": test_correction_burst();
         "bist_handshake":   test_bist_handshake();
         "sweep_drift":      test_sweep_drift();
+        "snapshot_cut":     test_snapshot_cut();
         default: begin
           fail($sformatf("unknown test %s", test_name));
         end
