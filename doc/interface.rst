@@ -606,7 +606,8 @@ dropped shares, the others count words, events or records. The counter
 registers read the copy taken by the last ``snapshot``; ``snapshot_busy``
 is high until the copy is complete (at most 40 sys cycles). The counts of
 one copy agree: ``OLD`` counts no event whose word ``ACCEPT`` of the same
-copy does not count.
+copy does not count, except events whose words were accepted before the
+last ``clear_counters``.
 ``clear_counters`` zeroes the counters, the copies and the sticky flags.
 
 9.3 Configuration

@@ -999,7 +999,12 @@ reaches ``OLD`` 6 core cycles after the ``clk_sys`` edge that accepts its
 word at the earliest (48 to 52 ns at 8 ns, 63 to 67 ns at 10 ns), so the
 core counters of a copy count no event that its ``ACCEPT`` leaves out
 (interface specification, section 9.2), with 4 core cycles to spare in
-those simulations.
+those simulations. ``clear_counters`` has no such margin: the sys
+counters are zeroed at the ``clk_sys`` edge after the write, where the
+clear takes priority over the increment of a word accepted at that edge,
+and the core counters a few core cycles later through the ``CONTROL``
+synchronizer, so an event whose word was accepted shortly before the
+clear can still reach ``OLD`` after it.
 
 The lane, encoder and SPI inputs are synchronous to ``clk_sys`` at the
 pins (section 5.7) and are captured without a synchronizer.
