@@ -791,14 +791,12 @@ items below. The last column gives the figure of release run r21
        spares, the pad ring and bond pads (fill and decap cells left
        out), 1.604 mm2 of standard cells (57.85% utilization)
    * - 6
-     - Sign-off items open at release: the grade's mutant bar. Four
-       mutants of the all-modules draw and one of the control draw survive
-       at 100 MHz, within both bars, and a fifth at 125 MHz.
+     - Four mutants of the all-modules draw and one of the control draw
+       survive at both core rates, within both bars
      - Each survivor is read in the testbench notes as equivalent or as
        changing only what the interface specification leaves free
-     - ``SIGNOFF PASS xrf_chip``, 29 checks, mutants 26 of 30 and 19 of
-       20; the grade ``xrf_chip_125`` passes 28 checks, with mutants 25
-       of 30 at 8 ns (bar 26) pending, as in release 2.0
+     - mutants 26 of 30 and 19 of 20 at 10 ns (r21, ``SIGNOFF PASS
+       xrf_chip``) and at 8 ns (r22, the grade's function checks)
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to
@@ -811,7 +809,8 @@ items below. The last column gives the figure of release run r21
        spacing error. Moving the bond pads 2.5 um into the cells left 1,122
        markers, and 3.0 um left the pad nets open to the extractor. The
        mandatory rules are clean.
-     - strict antenna deck on the r15 layout: 0 markers; full rule set
+     - strict antenna deck: 0 markers on the r15 and the r21 layouts;
+       full rule set
        on r15: 1,056 Pad.fR markers from all 37 tables but the extra
        rules; on the r13 layout the whole set gave the same 1,056. The
        extra-rules table did not end on any layout (96 minutes and

@@ -34,11 +34,14 @@ the chip testbench that fails on release 2.0 and passes now at both rates
 rules.
 
 A fresh clone built the layout at 8 ns with `make handoff THREADS=8`, and
-every own check passed on it. The sign-off command ran on the chip and the grade side by side with
-`--record`: **`SIGNOFF PASS xrf_chip`** (29 checks passed) at 100 MHz, and
-`SIGNOFF OPEN xrf_chip_125` at 125 MHz, where 28 checks passed and the
-mutant bar stays open (25 of 30 caught at 8 ns, bar 26; below). Both runs
-recorded their figures in `runs/signoff.csv`. The layout of run r20
+every own check passed on it. Sign-off with `--record` (run r21):
+**`SIGNOFF PASS xrf_chip`** (29 checks passed) at 100 MHz, and
+`SIGNOFF OPEN xrf_chip_125` at 125 MHz, 28 checks passed and the mutant
+bar open (25 of 30 caught at 8 ns, bar 26). Both runs recorded their
+figures in `runs/signoff.csv`. The grade's function checks with
+`test=snapshot_cut` added (run r22, commit `e8e796c`) catch 26 of 30 and
+19 of 20 at 8 ns; no whole run of the grade has judged the mutant bar
+since its pending row was removed (commit `b9aefb6`). The layout of run r20
 had the first five mends only; it was not signed off and is not released.
 The metal-only fix of release 2.0 (`eco/`, `scripts/metal_fix.mk`,
 `signoff/xrf_chip_eco*.toml`) applies to revision 1 and runs at commit
@@ -81,9 +84,9 @@ Where the chip and the grade differ, both are given as 100 MHz / 125 MHz.
 | Retire time | at most 8,200 cycles a pixel (82 us / 65.6 us) | 8,194 cycles a record (bench figure at both rates, CI run of `d9c164f`), and `test=sweep_drift` keeps pace at the shortest dwell over 32 pixels at both rates | r21 |
 | Event rate | one event each 80 ns: at most 8 / 10 core cycles | 8.00 core cycles at 10 ns and 10.00 at 8 ns (bench figures, CI run of `d9c164f`) | r21 |
 | Coverage | 90% of lines and branches | 98.0% of lines and 95.2% of branches (CI run of `d9c164f`, 10 ns) | r21 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 100 MHz: sign-off `mutants` passes, 26 of 30 and 19 of 20. 125 MHz: 25 of 30 (bar 26, open in `signoff/pending`) and 19 of 20; the one more survivor at 8 ns is the SPI snapshot acknowledge held low (`rtl/xrf_spi.sv:558`) | r21 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 100 MHz: sign-off `mutants` passes, 26 of 30 and 19 of 20 (r21). 125 MHz: 26 of 30 and 19 of 20 in the grade's function checks (r22, commit `e8e796c`); the whole run r21 caught 25 of 30 | r21; r22 |
 | TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r21 |
-| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes at both rates; the kit's deck without diode credit was not run on this layout (0 markers on release 1.3's) | r21; r15 |
+| Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes at both rates; the kit's deck without diode credit finds 0 markers in 31 rules (`make antenna-strict`) | r21; r22 |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.527 ns (own check `crossing-windows`) | r21 |
 | Spare cells | 1 to 2% of the cells, in every unit's region, inputs tied, off the scan chains (design specification, section 7.5) | 1,290 spares, 1.41% of 91,288 logic instances, 86 clusters in 6 regions, every register within 402 um of a free spare gate; all tied or free (own check `spare-table`) | r21 |
 
@@ -117,30 +120,30 @@ Open in sign-off:
 
 - The 100 MHz chip is signed off: `SIGNOFF PASS xrf_chip` in run r21,
   29 checks passed, the figures recorded in `runs/signoff.csv`.
-- The 125 MHz grade is not: `SIGNOFF OPEN xrf_chip_125`, 28 checks passed
-  (slack 84 of 84, DRC 3 of 3, LVS 22 of 22, gate-level simulation 24 of
-  24, bench 17 of 17, coverage) and its mutant bar open: 25 of 30 mutants
-  caught over all modules at 8 ns against a bar of 26 (`signoff/pending`,
-  `xrf_chip_125:mutants`). The sixth survivor is the SPI snapshot
-  acknowledge's synchronizer output stuck low (`rtl/xrf_spi.sv:558`),
-  which the bench catches at 10 ns and not at 8 ns; the bench is no
-  longer locked, and a test aimed at it has not been written yet.
-- No `--release` run was made: the grade's pending row keeps it from
-  passing.
+- The 125 MHz grade's last whole run is r21: `SIGNOFF OPEN xrf_chip_125`,
+  28 checks passed and the mutant bar open (25 of 30 at 8 ns, bar 26).
+  Its function checks in run r22 (commit `e8e796c`: lock, design, bench
+  17 of 17, mutants 26 of 30 and 19 of 20, coverage) met the bar, and
+  failed only on the pending row that they no longer needed; the row was
+  removed at commit `b9aefb6`. No whole run of the grade has been made
+  since, so the grade is not signed off.
+- No `--release` run has ended: runs of both configurations on commit
+  `b9aefb6` were stopped with the machine's session, before the chip's
+  mutant check and the grade's mutant, gate-level simulation and RTL
+  equivalence checks ended; the 27 checks of the chip and 25 of the grade
+  that had ended all passed (run r22).
 
 Open, outside the sign-off checks:
 
 - The kit's extra DRC rules (the `sg13g2_maximal` table of its full rule
   set), which sign-off leaves out at this size, have never run to their
-  end on this chip. `make drc-maximal` ran the table alone on the GDS of
-  run r18's last layout before its final ECO change, with its log flushed
-  as each rule ends: after 96 minutes on one core, at 15.0 GB, no rule had
-  ended, and it was stopped to give its memory to the release run. Earlier
-  runs on the release 1.3 layout stopped after 98, 120 and 128 minutes,
-  also without a rule finished. The kit's 37 other tables gave only the
-  Pad.fR markers below on every layout that they ran on (r13 to r17); they
-  were not run on the 2.0 or the 3.0 layout, nor was the kit's antenna
-  deck without diode credit.
+  end on this chip. On the GDS of run r21, `make drc-maximal` (4 threads)
+  was killed for want of memory after 58 minutes at 13.3 GB beside two
+  sign-off runs, with no rule ended (run r22); earlier runs on the
+  layouts of r18 and release 1.3 stopped after 96 to 128 minutes, also
+  without a rule finished. The kit's 37 other tables gave only the
+  Pad.fR markers below on every layout that they ran on (r13 to r17);
+  they were not run on the 2.0 or the 3.0 layout.
 - The kit's recommended rule Pad.fR: markers inside the kit's pad cells,
   where they meet the bond pads (sign-off leaves them out as inside the
   kit's cells). The rule asks for pad metal 7 um into the pad cell, where
