@@ -111,10 +111,10 @@ notes; and the own checks of scan shift, BIST from the TAP at both rates,
 four-state reset, hold share, TopMetal2 spacing, IR drop at the power
 margin of both rates, signal layers, floorplan and chain balance, the
 clock report against the targets of both rates, the read capture, the
-spare table and the crossing windows (all in r21). The function part of
-CI on commit `d9c164f` (the RTL and bench of this release) passed the
-bench, coverage (98.0% of lines, 95.2% of branches) and mutants (26 of 30
-and 19 of 20, the five survivors of release 2.0) at 10 ns.
+spare table and the crossing windows (all in r21). CI on commit
+`b9aefb6` (the RTL of this release, the bench with `test=snapshot_cut`)
+passed all 8 of its steps, among them the bench (17 of 17), coverage and
+mutants at 10 ns and the bench at 8 ns.
 
 Open in sign-off:
 
