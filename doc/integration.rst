@@ -795,8 +795,8 @@ items below. The last column gives the figure of release run r21
        survive at both core rates, within both bars
      - Each survivor is read in the testbench notes as equivalent or as
        changing only what the interface specification leaves free
-     - mutants 26 of 30 and 19 of 20 at 10 ns (r21, ``SIGNOFF PASS
-       xrf_chip``) and at 8 ns (r22, the grade's function checks)
+     - mutants 26 of 30 and 19 of 20 at 10 ns and at 8 ns (r23,
+       ``SIGNOFF PASS`` of both configurations at the release bars)
    * - 7
      - The kit's full DRC rule set reports 1,056 markers of its recommended
        rule Pad.fR (metal exit from a bond pad at least 7 um) on Metal2 to

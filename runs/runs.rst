@@ -34,4 +34,6 @@ r20    flow 8 ns    +0.11       0          +0.12      0          --          71,
 r21    flow 8 ns    +0.13       0          +0.12      0          --          71,509  1.604
 r21    sign-off     +2.079      --         +0.089     0          0           71,509  1.604
 r21    grade 8 ns   +0.139      --         +0.089     0          0           71,509  1.604
+r23    sign-off     +2.079      --         +0.089     0          0           71,509  1.604
+r23    grade 8 ns   +0.139      --         +0.089     0          0           71,509  1.604
 =====  ===========  ==========  =========  =========  =========  ==========  ======  =====================

@@ -33,16 +33,14 @@ the chip testbench that fails on release 2.0 and passes now at both rates
 (`tb/README.rst`), and the interface and design specifications give the
 rules.
 
-A fresh clone built the layout at 8 ns with `make handoff THREADS=8`, and
-every own check passed on it. Sign-off with `--record` (run r21):
-**`SIGNOFF PASS xrf_chip`** (29 checks passed) at 100 MHz, and
-`SIGNOFF OPEN xrf_chip_125` at 125 MHz, 28 checks passed and the mutant
-bar open (25 of 30 caught at 8 ns, bar 26). Both runs recorded their
-figures in `runs/signoff.csv`. The grade's function checks with
-`test=snapshot_cut` added (run r22, commit `e8e796c`) catch 26 of 30 and
-19 of 20 at 8 ns; no whole run of the grade has judged the mutant bar
-since its pending row was removed (commit `b9aefb6`). The layout of run r20
-had the first five mends only; it was not signed off and is not released.
+**Release 3.0 is signed off at both rates**: `SIGNOFF PASS xrf_chip` and
+`SIGNOFF PASS xrf_chip_125`, each a whole `--release` run (30 checks
+passed, 4 not applicable) on commit `18d9745` with the layout of run r21,
+its figures within 2% of `runs/signoff.csv` (run r23,
+`runs/r23_release_signoff.rst`). A fresh clone built that layout at 8 ns
+with `make handoff THREADS=8`, and every own check passed on it (r21).
+The layout of run r20 had the first five mends only; it was not signed
+off and is not released.
 The metal-only fix of release 2.0 (`eco/`, `scripts/metal_fix.mk`,
 `signoff/xrf_chip_eco*.toml`) applies to revision 1 and runs at commit
 `de9d30e`; it is not part of this build.
@@ -60,7 +58,9 @@ their commits; none was rebuilt for this release.
 ## Targets and results
 
 Figures marked r21 come from the release build of commit `a70ec3e` (the
-layout) and its own checks, and from the sign-off command's runs on it.
+layout) and its own checks, and from the sign-off command's runs on it;
+those marked r23 from the release sign-off runs of commit `18d9745` on the
+same layout.
 Where the chip and the grade differ, both are given as 100 MHz / 125 MHz.
 
 | Target | Specification | Measured | Run |
@@ -83,8 +83,8 @@ Where the chip and the grade differ, both are given as 100 MHz / 125 MHz.
 | BIST from the TAP | under 30,000 cycles, all 12 macros | 13,363 core cycles at 10 ns and 13,366 at 8 ns, all 12 pass (final netlist, own check) | r21 |
 | Retire time | at most 8,200 cycles a pixel (82 us / 65.6 us) | 8,194 cycles a record (bench figure at both rates, CI run of `d9c164f`), and `test=sweep_drift` keeps pace at the shortest dwell over 32 pixels at both rates | r21 |
 | Event rate | one event each 80 ns: at most 8 / 10 core cycles | 8.00 core cycles at 10 ns and 10.00 at 8 ns (bench figures, CI run of `d9c164f`) | r21 |
-| Coverage | 90% of lines and branches | 98.0% of lines and 95.2% of branches (CI run of `d9c164f`, 10 ns) | r21 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 100 MHz: sign-off `mutants` passes, 26 of 30 and 19 of 20 (r21). 125 MHz: 26 of 30 and 19 of 20 in the grade's function checks (r22, commit `e8e796c`); the whole run r21 caught 25 of 30 | r21; r22 |
+| Coverage | 90% of lines and branches | 98.0% of lines and 95.2% of branches (sign-off `coverage`, both rates) | r23 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | sign-off `mutants` passes at both rates, 26 of 30 and 19 of 20, the same five survivors | r23 |
 | TM2.bR | 5 um beside a wide line over 50 um | no place closer than 5 um (own check on the final GDS) | r21 |
 | Antennas | the kit's rules, and pins reached through lower metal | sign-off `antenna` passes at both rates; the kit's deck without diode credit finds 0 markers in 31 rules (`make antenna-strict`) | r21; r22 |
 | Crossing windows | the windows of the interface specification, section 3.1 | all 5 reset releases and crossings inside their windows at the slow and fast corners, smallest margin 0.527 ns (own check `crossing-windows`) | r21 |
@@ -116,22 +116,9 @@ spare table and the crossing windows (all in r21). CI on commit
 passed all 8 of its steps, among them the bench (17 of 17), coverage and
 mutants at 10 ns and the bench at 8 ns.
 
-Open in sign-off:
-
-- The 100 MHz chip is signed off: `SIGNOFF PASS xrf_chip` in run r21,
-  29 checks passed, the figures recorded in `runs/signoff.csv`.
-- The 125 MHz grade's last whole run is r21: `SIGNOFF OPEN xrf_chip_125`,
-  28 checks passed and the mutant bar open (25 of 30 at 8 ns, bar 26).
-  Its function checks in run r22 (commit `e8e796c`: lock, design, bench
-  17 of 17, mutants 26 of 30 and 19 of 20, coverage) met the bar, and
-  failed only on the pending row that they no longer needed; the row was
-  removed at commit `b9aefb6`. No whole run of the grade has been made
-  since, so the grade is not signed off.
-- No `--release` run has ended: runs of both configurations on commit
-  `b9aefb6` were stopped with the machine's session, before the chip's
-  mutant check and the grade's mutant, gate-level simulation and RTL
-  equivalence checks ended; the 27 checks of the chip and 25 of the grade
-  that had ended all passed (run r22).
+Sign-off: closed. Both configurations pass the release bars with nothing
+pending (`SIGNOFF PASS xrf_chip`, `SIGNOFF PASS xrf_chip_125`, run r23 on
+commit `18d9745`); `signoff/pending` is empty.
 
 Open, outside the sign-off checks:
 
