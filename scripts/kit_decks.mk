@@ -8,7 +8,7 @@ KIT_DRC_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_RULE_DECKS := $(KIT_DRC_DIR)/rule_decks
 KIT_DRC_THREADS ?= 4
 
-.PHONY: antenna-strict drc-extra drc-maximal kit-decks-fault
+.PHONY: antenna-strict drc-extra drc-tables drc-maximal kit-decks-fault
 
 # ---------------------------------------------------------------------------
 # Strict antenna deck
@@ -45,6 +45,17 @@ drc-extra:
 	    --run_dir=$(KIT_DECK_WORK)/drc_extra --mp=$(KIT_DRC_THREADS) --no_density \
 	    > $(KIT_DECK_WORK)/drc_extra.log 2>&1
 	python3 scripts/count_drc_markers.py --name drc-extra $(KIT_DECK_WORK)/drc_extra/*.lyrdb
+
+# The full rule set without its extra-rules table, which has never ended on
+# this chip: the kit's other tables alone, so that they give a verdict.
+drc-tables:
+	@test -f $(KIT_DECK_GDS) || { echo "FAIL: no $(KIT_DECK_GDS)"; exit 1; }
+	rm -rf $(KIT_DECK_WORK)/drc_tables
+	@mkdir -p $(KIT_DECK_WORK)
+	python3 $(KIT_DRC_DIR)/run_drc.py --path=$(abspath $(KIT_DECK_GDS)) --topcell=xrf_chip \
+	    --run_dir=$(KIT_DECK_WORK)/drc_tables --mp=$(KIT_DRC_THREADS) --no_density --disable_extra_rules \
+	    > $(KIT_DECK_WORK)/drc_tables.log 2>&1
+	python3 scripts/count_drc_markers.py --name drc-tables $(KIT_DECK_WORK)/drc_tables/*.lyrdb
 
 # The extra-rules table alone, with the switches that the kit's runner
 # gives it. The deck prints one line for each rule as it ends; a

@@ -272,7 +272,7 @@ folder or a link to a cache folder.
 | `make exceptions` | the exception table of the design specification, section 11 |
 | `make bench-grade` | the chip testbench with an 8 ns core clock, under the 125 MHz grade's configuration |
 | `make grade-timing` / `make grade-paths` | the grade's timing checks on the final layout, and its near-critical setup paths by class |
-| `make antenna-strict` / `make drc-extra` / `make drc-maximal` | the kit's antenna deck without diode credit, its full rule set, and its extra-rules table alone (hours each; not part of `make signoff`) |
+| `make antenna-strict` / `make drc-extra` / `make drc-tables` / `make drc-maximal` | the kit's antenna deck without diode credit, its full rule set, the full set without its extra-rules table, and that table alone (up to hours each; not part of `make signoff`) |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`. From an empty build folder it runs the
