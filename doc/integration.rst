@@ -812,7 +812,8 @@ items below. The last column gives the figure of release run r21
      - strict antenna deck: 0 markers on the r15 and the r21 layouts;
        full rule set
        on r15: 1,056 Pad.fR markers from all 37 tables but the extra
-       rules; on the r13 layout the whole set gave the same 1,056. The
+       rules, and the same 1,056 on r21 (run r23); on the r13 layout the
+       whole set gave the same 1,056. The
        extra-rules table did not end on any layout (96 minutes and
        15.0 GB on the 2.0 layout's GDS before its last ECO change, no
        rule finished)

@@ -102,3 +102,27 @@ at 10 ns; +0.139 ns at 8 ns. Worst hold slack +0.089 ns (fast corner).
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS xrf_chip_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Kit decks on the r21 GDS
+========================
+
+``make drc-tables KIT_DRC_THREADS=12`` (the kit's full rule set without
+its extra-rules table and without density, which is sign-off's) ran alone
+after the two sign-off runs, in 49 minutes. The kit's runner merged its
+tables into one report of 591 rules and exited non-zero on its markers;
+the marker count, run by hand on that report because the target then
+stopped before it, gave::
+
+    Pad.fR_M2                     549  violation
+    Pad.fR_M3                      96  violation
+    Pad.fR_M4                      96  violation
+    Pad.fR_M5                      96  violation
+    Pad.fR_TM1                     96  violation
+    Pad.fR_TM2                    123  violation
+    drc-tables: 1 report(s), 591 rules, 1056 markers, 1056 outside the listed rules
+    FAIL: drc-tables: 1056 marker(s)
+
+These are the 1,056 markers of the recommended rule Pad.fR inside the
+kit's pad cells that every earlier layout gave, and no other marker. The
+target now runs the count whatever the runner's exit status and fails if
+either fails; it was not run again after that change.

@@ -52,10 +52,13 @@ drc-tables:
 	@test -f $(KIT_DECK_GDS) || { echo "FAIL: no $(KIT_DECK_GDS)"; exit 1; }
 	rm -rf $(KIT_DECK_WORK)/drc_tables
 	@mkdir -p $(KIT_DECK_WORK)
+	@# The kit's runner exits non-zero on any marker; the count still runs, so
+	@# that the markers are listed, and either failure fails the target.
 	python3 $(KIT_DRC_DIR)/run_drc.py --path=$(abspath $(KIT_DECK_GDS)) --topcell=xrf_chip \
 	    --run_dir=$(KIT_DECK_WORK)/drc_tables --mp=$(KIT_DRC_THREADS) --no_density --disable_extra_rules \
-	    > $(KIT_DECK_WORK)/drc_tables.log 2>&1
-	python3 scripts/count_drc_markers.py --name drc-tables $(KIT_DECK_WORK)/drc_tables/*.lyrdb
+	    > $(KIT_DECK_WORK)/drc_tables.log 2>&1; runner=$$?; \
+	python3 scripts/count_drc_markers.py --name drc-tables $(KIT_DECK_WORK)/drc_tables/*.lyrdb; count=$$?; \
+	test $$runner -eq 0 && test $$count -eq 0
 
 # The extra-rules table alone, with the switches that the kit's runner
 # gives it. The deck prints one line for each rule as it ends; a

@@ -128,9 +128,10 @@ Open, outside the sign-off checks:
   was killed for want of memory after 58 minutes at 13.3 GB beside two
   sign-off runs, with no rule ended (run r22); earlier runs on the
   layouts of r18 and release 1.3 stopped after 96 to 128 minutes, also
-  without a rule finished. The kit's 37 other tables gave only the
-  Pad.fR markers below on every layout that they ran on (r13 to r17);
-  they were not run on the 2.0 or the 3.0 layout.
+  without a rule finished. The kit's 37 other tables give only the 1,056
+  Pad.fR markers below, on the r21 GDS as on every layout that they ran
+  on (`make drc-tables`, 49 minutes, run r23); they were not run on the
+  2.0 layout.
 - The kit's recommended rule Pad.fR: markers inside the kit's pad cells,
   where they meet the bond pads (sign-off leaves them out as inside the
   kit's cells). The rule asks for pad metal 7 um into the pad cell, where
